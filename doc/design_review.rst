@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. The first review found DR-1 to DR-13, and the second,
+made after the architecture changed, found SR-1 to SR-5. Every fault is fixed in
+the plan and the interface specification.
+
+Testbench runs are named by their ``+test`` argument, and ``crossing_latency`` is
+the assertion on the crossing latency at ``act_*``. Layout runs are named by
+their record under ``runs/``. A run that does not exist yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 32 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Rule 17 flips in a window and is reinstalled in the same window. The new
+       rule inherits the burst flag, the 1,200 window bytes and the old counts,
+       so it takes its burst action from its first packet.
+     - serious
+     - A rule clear goes through the bank queue behind the old rule's updates,
+       zeroes both words and sends a clear to the stage behind any queued flip.
+       The enable bit is set only after the clear is answered.
+     - ``install``
+   * - DR-2
+     - A node starts a 6-flit response on an idle cycle, and a frame for a
+       node further on arrives two cycles later while the response still
+       drives the output. A flit is lost.
+     - serious
+     - Register insertion. The bypass FIFO holds one longest frame, and a
+       response starts only between frames with the FIFO empty.
+     - ``ring_chain``
+   * - DR-3
+     - An 8-bit stored epoch aliases. A rule with 900 bytes in window 3 stays
+       idle until window 259, resumes at 900 bytes and flips after 200 more.
+     - serious
+     - A flag per entry marks it as touched in the current window and is
+       cleared at every close. An untouched entry starts from 0 bytes.
+     - ``idle_windows``
+   * - DR-4
+     - With the bank taken from ``rule[2:0]`` alone, 30% of packets hitting
+       index 255 in all four stages load bank 7 with 1.55 entries a cycle, and
+       throughput falls to about 0.65.
+     - serious
+     - Bank = (``rule[2:0]`` + 2 x stage) mod 8, so one index spreads over four
+       banks.
+     - ``same_index``
+   * - DR-5
+     - Window bytes 800, threshold lowered from 1,000 to 500. Later updates go
+       from above to above the threshold, so the rule never flips.
+     - minor
+     - A flip_sent bit in the burst word. A rule flips whenever its bytes
+       exceed the threshold and the bit is clear, and a threshold write makes
+       the same test.
+     - ``burst``
+   * - DR-6
+     - A synchronous reset acts two or three edges after the pin. A frame in
+       progress when ``ring_rst_n`` rises loses its first flits, and flit 3 is
+       read as a header.
+     - serious
+     - The port behaviour is specified over the synchronized reset interval.
+       Frames carry a start bit, and after reset the node discards flits until
+       a frame start.
+     - ``core_reset``, ``ring_reset``
+   * - DR-7
+     - A ring reset while a counter read waits in a deep bank queue. The late
+       acknowledge closes the next request, a threshold write, with the read's
+       status, and the write is never made.
+     - serious
+     - Tagged requests and responses. Each domain's reset is passed to the
+       other, a request pending across a core reset is answered with status 1,
+       and the hub drops a response owed to a reset node.
+     - ``ring_reset``, ``core_reset``
+   * - DR-8
+     - The reset walk zeroes every burst word, so every threshold is 0 and
+       every rule flips on its first hit in every window.
+     - minor
+     - The walk writes all-ones thresholds, which disable the burst.
+     - ``core_reset``
+   * - DR-9
+     - 8 x 48 queue entries of 23 bits are about 8,800 flops, nearly all the
+       cell area planned for the counter, which would be placed at 71%.
+     - serious
+     - The counter is estimated at about 32,000 cells and given a 197 x 99 um
+       outline at 54%.
+     - ``runs/acl_counter-place`` (planned)
+   * - DR-10
+     - East-west top wires past the counter run only in the gaps beside it. As
+       first drawn, header, results, ring and scan needed 77 to 88% of their M4
+       and M6 tracks.
+     - serious
+     - Header pins at the west end of the match pin edge and result pins at the
+       east end. Ring, tick and scan run on M7 over the partitions. Each gap is
+       budgeted at 65% of its M4 and M6 tracks.
+     - ``runs/manas_acl-groute`` (planned)
+   * - DR-11
+     - Counted to the ``act_*`` register of the first packet with the burst
+       action, the crossing latency was 13 cycles against 12.
+     - serious
+     - An empty bank queue passes straight to issue, the flag is set from the
+       flip pins and read beside the action SRAM. The latency is 10 cycles with
+       the result feedthrough of SR-4.
+     - ``crossing_latency`` in ``burst``
+   * - DR-12
+     - Over the counter each bump feeds about 6.5 mA, which with one source
+       point per bump gives about 2.8% of drop against a top share of 1.4%.
+     - serious
+     - Shares of 1.5% for the top and 0.5% for each partition, several source
+       points per bump, and wider M8 and M9 straps over the counter.
+     - ``runs/manas_acl-ir``, ``runs/acl_match-ir``, ``runs/acl_counter-ir``
+       (planned)
+   * - DR-13
+     - A 60 ps SRAM clock lead set at the slow corner shrinks to about 32 ps at
+       the fast one and leaves about 0 ps of hold at the SRAM address pins.
+     - minor
+     - The lead is set so that hold at every SRAM input passes at the fast
+       corner with 10 ps to spare, about 45 ps there and 85 ps at the slow
+       corner.
+     - ``runs/flat-hold`` (planned)
+   * - SR-1
+     - Rule 40 of stage 2 is cleared and installed again. The clear left a
+       threshold of 0, so the first 64-byte packet makes window_bytes exceed it
+       and the new rule bursts at once.
+     - serious
+     - The rule clear writes an all-ones threshold, and the install sequence
+       writes the threshold before it sets the enable bit.
+     - ``install``
+   * - SR-2
+     - Rule 9 flips in a window and its flip_sent bit is set. In the next
+       window a threshold write comes first, sees the old window's bytes, flips
+       the rule with no bytes in the new window and leaves flip_sent set. The
+       rule never bursts again.
+     - serious
+     - Every bank operation takes an untouched entry as having 0 window bytes
+       and flip_sent clear, and then marks it touched.
+     - ``burst``
+   * - SR-3
+     - A 3 ns core reset pulse falls between two ``ring_clk`` edges. The ring
+       domain never sees it and waits forever for the response to a request
+       that the hub has forgotten.
+     - serious
+     - The core reset event is held until the ring domain acknowledges it, and
+       the hub takes no new request until then.
+     - ``core_reset``
+   * - SR-4
+     - At the gap beside the counter the 257 header wires and the 42 result
+       wires of one west partition already need 299 of 418 M4 and M6 tracks
+       (72%), before any configuration wire.
+     - serious
+     - Results of ``u_match0`` and ``u_match2`` pass through a register in
+       ``acl_counter``, and the configuration ports are nibble-serial. The
+       recount in the plan (Floorplan) gives at most 64% of the tracks.
+     - ``runs/manas_acl-groute`` (planned)
+   * - SR-5
+     - A threshold write arrives in the first cycles after a core reset and is
+       answered. The reset walk then reaches that entry and writes the all-ones
+       threshold over it.
+     - serious
+     - Counter configuration requests are held until the walk has ended.
+     - ``core_reset``
+
+Two suggestions of the first review were not taken as made. Storing each
+packet's length once in a shared buffer would save about 3,000 flops in the
+queues, but it needs eight read ports on that buffer, so the queues keep full
+entries and the counter's size was corrected instead (DR-9). A background scrub
+for DR-3 was replaced by the per-entry flag, which needs no minimum window
+length.

@@ -1,0 +1,716 @@
+Plan
+====
+
+Manas-ACL is the stateful ingress ACL of one 800 Gb/s switch pipeline, built in
+ASAP7 for 1.0 GHz. It classifies one 256-bit lookup header a cycle against four
+ACL stages, merges the four results into one 32-bit action, and keeps a packet
+count, a byte count and a burst state for every rule. What is seen at the
+ports and registers is specified in the interface specification, and this plan
+gives the structure, floorplan and clocking behind it.
+
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 26 24 16
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+     - Estimated cells
+   * - top
+     - ``manas_acl``
+     - one
+     - the five partitions
+     - 10,000
+   * - match partition
+     - ``acl_match``
+     - ``u_match0`` to ``u_match3``, stage 0 to 3
+     - ten ``fakeram7_64x256``, one ``fakeram_256x64``
+     - 21,000
+   * - counter partition
+     - ``acl_counter``
+     - ``u_counter``
+     - sixteen ``fakeregfile_128x64``
+     - 32,000, corrected for the queues (DR-9)
+
+Every size comes from the package ``acl_pkg``, and the partitions are
+instantiated with no parameter override. ``RULES`` is 256 and may be set from 160
+to 256 after trial synthesis without a change in throughput. The clocks are
+``clk`` and ``ring_clk``, and the modes are ``func`` and ``shift``. Each level
+has its own sign-off configuration, which includes the locked limits of that
+level.
+
+SRAMs, clock gates and synchronizers are instantiated only through the wrappers
+``sram_64x256``, ``sram_256x64``, ``sram_2p_128x64``, ``clock_gate`` and
+``sync_ff``. Behavioural models of the macros, written for this project, serve
+simulation.
+
+
+Units
+-----
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ingress
+     - Two-entry skid buffer with a registered ``hdr_ready``, the issue
+       register at the west end that feeds all four match partitions, the stop
+       on a counter stall, and the empty slots for SRAM accesses.
+   * - length line
+     - Delays ``hdr_len`` so that it reaches the counter input register with
+       the four updates of its packet.
+   * - merge
+     - Delay registers for the results of ``u_match1`` and ``u_match3``, the
+       merge register and the ``act_*`` register at the east end.
+   * - ring node
+     - ``ring_clk`` domain. Register-insertion node with a bypass FIFO of one
+       longest frame.
+   * - config hub
+     - ``clk`` domain. Takes requests from the ring node by a tagged
+       request and acknowledge handshake, holds the default action and the
+       window length, and runs one access at a time on each partition's
+       nibble-serial port.
+   * - reset
+     - One synchronizer per domain, one reset register per partition, and the
+       latch that holds a core reset event for the ring domain.
+
+.. list-table:: Match partition
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - lookup
+     - Header register, key extract, ten field SRAMs, AND tree with the
+       rule-enable register, two-stage priority encoder.
+   * - action
+     - Action SRAM, burst-flag register with its epoch bit, result register.
+   * - config node
+     - Staging register, profiles, rule enables, the SRAM accesses in empty
+       slots, and the nibble-serial port.
+
+.. list-table:: Counter partition
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - input
+     - Input register for four updates and the length, and the crossbar to the
+       banks.
+   * - bank (eight)
+     - Conflict queue, counter SRAM, burst SRAM, and the read-modify-write logic
+       with forwarding.
+   * - window
+     - Tick count, touched flags of all entries, epoch bit.
+   * - flip queues
+     - One per stage, toward the flip ports.
+   * - config node
+     - Nibble-serial port and the counter operations, and the reset walk.
+   * - feedthrough
+     - One register stage for the results of ``u_match0`` and ``u_match2``.
+
+
+Pipeline and latencies
+----------------------
+
+Cycle numbers count register loads from the edge that accepts the header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - Cycle
+     - Register loaded
+     - Level
+   * - 0
+     - skid buffer
+     - top
+   * - 1
+     - issue register at the west end
+     - top
+   * - 2
+     - header register
+     - match
+   * - 3
+     - key register, which drives the ten field SRAM addresses
+     - match
+   * - 4
+     - field SRAM read data
+     - match
+   * - 5
+     - match vector, the AND of ten words and the rule enables
+     - match
+   * - 6
+     - priority encoder, first stage
+     - match
+   * - 7
+     - winner and hit, which drive the action SRAM address
+     - match
+   * - 8
+     - action SRAM read data and the winner's burst flag, ``upd_*``
+     - match
+   * - 9
+     - ``res_*`` and the counter input register
+     - match, counter
+   * - 10
+     - result feedthrough (``u_match0``, ``u_match2``) or delay register
+       (``u_match1``, ``u_match3``)
+     - counter, top
+   * - 11
+     - merge register
+     - top
+   * - 12
+     - ``act_*``
+     - top
+
+Header to action is therefore 12 cycles against the limit of 13. The feedthrough
+register costs one of the two spare cycles, and the other stays free for a
+register that timing may need.
+
+The crossing latency counts from the update register of the hit that crosses
+(U0, cycle 8 of its header) to the ``act_*`` register of the first later header
+that carries the burst action. With the bank queue empty the update passes
+straight to issue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Step
+     - Register loaded
+   * - U1
+     - counter input register
+   * - U2
+     - bank issue register, which drives the read address of both SRAMs
+   * - U3
+     - SRAM read data, and the update is computed in this cycle
+   * - U4
+     - result register, which drives the SRAM write ports
+   * - U5
+     - flip output register of the stage
+   * - U6
+     - burst flag in the match partition, set from the flip pins, and read at
+       cycle 8 by the header six cycles behind the crossing one
+   * - U7 to U10
+     - that header's ``res_*``, feedthrough or delay, merge and ``act_*``
+
+The crossing latency is 10 cycles against the limit of 12. No top-level register
+stands between the partitions on this path, because the update and flip pins of
+every match partition face the counter across one channel.
+
+The read-modify-write loop of a bank runs from the result register through the
+forwarding select and the 36-bit adder back to the result register in one
+cycle. It cannot be pipelined, because back-to-back hits on one rule must count
+exactly. The select takes the SRAM data, the result register (the newer
+operation) or the write-in-progress register (the older one), because the
+two-port SRAM returns old data for a read in the cycle of a write to the same
+word. The window-bytes add and the threshold compare run beside the counter add.
+The estimate below uses the SRAM clock lead derived under Clocks.
+
+.. list-table:: Read-modify-write loop at the slow corner (estimate)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - ps
+   * - SRAM clock to output, 218 ps with the 10% derate, less the 85 ps lead
+     - 155
+   * - forwarding select
+     - 30
+   * - 31-bit add and 32-bit compare (longer than the 36-bit add)
+     - 300
+   * - setup and the 30 ps uncertainty
+     - 60
+   * - total against 1,000
+     - 545
+
+Each bank's logic stands at its SRAM pins, because the read data is the longest
+part of the loop.
+
+
+Queues and throughput
+---------------------
+
+Every header gives up to four updates, and the entry of stage *s* and rule *r*
+lies in bank (*r*\ [2:0] + 2\ *s*) mod 8. On random hits each update lands in
+any bank with probability 1/8, so a bank receives 0.5 entries a cycle and
+drains one. Computed from that arrival law, a bank queue holds 8 or more entries
+in about 2.3e-6 of cycles, and one of the eight banks in about 1.8e-5. The
+adding of 2\ *s* spreads one rule index hit in all four stages over four banks
+(DR-4).
+
+The counter raises ``upd_stall`` when a queue holds 8 entries (``STALL_LEVEL``).
+A stall on random hits costs fewer than about 15 issue slots, because the
+headers still arriving add half an entry a cycle to a bank that drains one, so
+stalls take about 0.03% of the cycles, and the design keeps 0.999 headers and 3.996 updates a cycle. The
+workload run measures both figures.
+
+The queue depth follows from the stall loop. In the cycle in which a queue first
+holds 8 entries it holds at most 10, since it held at most 7 before and gains
+at most 3 in a cycle. ``upd_stall`` rises one cycle later, and the issue register
+stops two cycles after that. The headers still to arrive are those issued in
+the 9 cycles up to the one in which the queue reached 8 and in the 2 cycles
+after it, 11 in all, and
+each adds at most 4 entries to one bank while the bank drains one. One
+configuration operation can be queued at a time.
+
+.. list-table:: Queue depth
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Entries
+   * - occupancy when the stall is detected
+     - 10
+   * - 11 headers still arriving, 3 net each
+     - 33
+   * - configuration operation
+     - 1
+   * - peak
+     - 44
+   * - depth (``QUEUE_DEPTH``)
+     - 48
+
+The four spare entries cover four cycles in which a bank holds issue for flip
+queue space during a stall, since each such cycle adds one entry. An entry has
+7 bits of entry address, 14 of length and 2 of kind, so the queues hold
+8 x 48 x 23 = 8,832 flops, which set the counter's size.
+
+A write to a field SRAM or the action SRAM, and an action read, take one lookup
+slot. While such an access is pending, the hub asks the ingress for empty slots,
+and the ingress leaves one slot in every 8 empty. The match partition makes the
+access in the first empty slot that reaches the SRAM, whatever caused the gap.
+Accesses therefore cost at most one eighth of the headers while they run, and
+none without configuration traffic.
+
+
+Windows and flips
+-----------------
+
+The window length is a number of ticks in the hub, passed to the counter on
+``cfg_window``. Each bank keeps one touched flag per entry, 1,024 flops in all,
+and a close clears all of them in one cycle. An operation on an untouched entry
+takes its window bytes and flip_sent bit as 0. No idle time can then alias an
+old window (DR-3), and no kind of operation can carry old burst state into a
+new one (SR-2). At the close edge the clear of the flags wins over the flag that an
+operation computed in the close cycle would set, so that operation's bytes stay
+in the old window.
+
+The counter and every match partition hold an epoch bit, 0 after reset, which
+each close toggles. A flip carries the counter's epoch, and a match partition
+ignores a flip whose epoch differs from its own, so a flip made before a close
+never sets a flag in the next window. A close message is written ahead of the
+flips of its cycle.
+
+Each stage's flip queue holds 16 messages and sends one a cycle. In one cycle it
+can receive a message from each of the eight banks and the close. A bank
+reserves a place in the queue of its operation's stage when it issues an
+update, threshold write or rule clear, and fills or releases the place when the
+result register loads. Banks issue only while every flip queue has at least 9
+places neither filled nor reserved, so the eight banks and the close always find
+room. On random hits a stage sees about one operation a cycle, which keeps about
+3 places reserved, so the hold acts only after a burst of flips for one stage.
+
+A rule clear sends its clear message through the same queue behind the flips
+already there, and its response waits until that message has left, so the
+install sequence sets the enable bit only after the stage has cleared the flag
+(DR-1). The clear writes an all-ones threshold, and the install sequence writes
+the real threshold before the enable (SR-1).
+
+
+Configuration path
+------------------
+
+The node forwards through a bypass FIFO of 6 flits,
+the longest frame, and starts its own response only between frames with the
+FIFO empty, so forwarding takes 1 to 7 ``ring_clk`` cycles and no frame is cut
+(DR-2). The hub crosses each request from the node with a tagged request and
+acknowledge handshake, and the data stays stable until it is acknowledged. The
+hub drops a response owed to a node that has been reset (DR-7).
+
+Each partition port is nibble-serial, with 5 wires each way, instead of the 154
+wires of a parallel request and response. A request takes 21 cycles and a
+response 17. A write request spends 6 flits, 24 ns, on the ring, which is longer
+than the 21 ns of its nibbles, so the serial port never limits configuration
+throughput. The narrow ports free the gaps beside the counter (SR-4).
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 20 35
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Source
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - west edge
+     - everything but the ring node
+   * - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+     - north edge
+     - ring node, asynchronous to ``clk``
+
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode. ``clk`` enters at
+the west end of the middle band and runs as a buffered trunk along the band,
+through the north gap beside the counter, with taps at each partition's clock
+pin and at the top's register groups. The top tree is balanced to the
+partitions' own insertion delays taken from their timing views.
+
+.. list-table:: Insertion delay budget at the slow corner
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - ps
+   * - top trunk and taps
+     - 250
+   * - partition tree
+     - 300
+   * - total against 595
+     - 550
+
+Every SRAM is clocked ahead of the registers around it. The lead must make hold
+at the SRAM inputs pass at the fast corner with 10 ps to spare, without a delay
+buffer per pin (DR-13). The SRAM hold of 50 ps with the 10% derate of a
+typical-only view is 55 ps, the hold uncertainty adds 8 ps and the spare 10 ps,
+which makes 73 ps. The launching register's clock to output and its short wire
+give about 28 ps at the fast corner (estimate), so the lead must be at least
+45 ps there. Buffer delay grows by about 1.9 from the fast to the slow corner,
+which gives a lead of about 85 ps at the slow corner. The read paths gain those
+85 ps, and the address and data paths into the SRAMs, which start at registers
+beside them, lose them. The counter's SRAMs get the same lead.
+
+Clock gates, always through ``clock_gate`` with ``scan_en`` as test enable,
+serve the staging and configuration registers, the rule-enable and burst-flag
+registers, and the queue storage.
+
+
+Resets and modes
+----------------
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous one. ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins
+and reach only the two-flop synchronizer of their domain. The synchronized core
+reset goes through one register per partition into that partition, so each
+partition's reset leaves from a register beside its pin. The port behaviour over
+each reset interval is given in the interface specification (Resets).
+
+After a core reset, every bank walks its 128 entries in 128 cycles. The walk
+writes a counter word of 0 and a burst word with an all-ones threshold (DR-8).
+``upd_stall`` stays high during it, which keeps ``hdr_ready`` low, and
+configuration requests to the counter wait for its end (SR-5). A core reset
+event sets a latch in the ``clk`` domain that stays set until the ring domain
+acknowledges it, so a pulse shorter than a ``ring_clk`` period is still seen
+there (SR-3).
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and times
+both clocks at 10 ns.
+
+
+Scan
+----
+
+Scan is full, and every chain holds at most 225 flops, which leaves room for ECO
+flops under the limit of 250. A chain has one clock domain and stays within one
+level. Each partition's chains end at its own ``scan_in`` and ``scan_out``
+ports, which the top connects to its own (interface specification, Scan). Flops
+are swapped to scan flops after the floorplan and stitched by location after a
+first global placement.
+
+.. list-table:: Chains (flop counts are estimates before synthesis)
+   :header-rows: 1
+   :widths: 22 22 18 18 20
+
+   * - Level
+     - Flops
+     - Chains
+     - Capacity
+     - Per chain
+   * - match partition
+     - about 1,900
+     - 12
+     - 2,700
+     - about 160
+   * - counter partition
+     - about 13,600
+     - 64
+     - 14,400
+     - about 213
+   * - top, ``clk``
+     - about 2,100
+     - 10
+     - 2,250
+     - about 210
+   * - top, ``ring_clk``
+     - about 430
+     - 2
+     - 450
+     - about 215
+
+The counter's flops are the queues (8,832), the touched flags (1,024), about
+330 per bank in the issue, read, result and write-in-progress registers, the
+flip queues (about 750) and the feedthrough (84). The top's chains 0 to 9 are
+clocked by ``clk`` and chains 10 and 11 by ``ring_clk``.
+
+
+Floorplan
+---------
+
+Utilization counts cells and macros over the core, as the sign-off figure does,
+and cells are taken at about 0.15 um\ :sup:`2` each. The counter's cells are
+taken as 8,832 queue flops at about 0.36 um\ :sup:`2` and about 23,000 other
+cells at about 0.12 um\ :sup:`2`.
+
+.. list-table:: Outlines
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * -
+     - ``acl_match``
+     - ``acl_counter``
+     - ``manas_acl``
+   * - SRAM area
+     - 10 x 1,556.1 + 702.2 = 16,263 um\ :sup:`2`
+     - 16 x 280.9 = 4,494 um\ :sup:`2`
+     - the partitions
+   * - cell area
+     - 3,150 um\ :sup:`2`
+     - 6,000 um\ :sup:`2`
+     - 1,500 um\ :sup:`2`
+   * - utilization
+     - 52%
+     - 54%
+     - set by the arrangement
+   * - core area
+     - 37,330 um\ :sup:`2`
+     - 19,430 um\ :sup:`2`
+     - 199,100 um\ :sup:`2`
+   * - aspect, height to width
+     - 1.2
+     - 0.5
+     - 1.5
+   * - outline (width x height)
+     - 176.4 x 211.7 um
+     - 197.1 x 98.6 um
+     - 364.7 x 545.8 um
+
+The top is a portrait rectangle. Its rows are the north pair ``u_match0`` (west)
+and ``u_match1`` (east), a middle band, and the south pair ``u_match2`` (west)
+and ``u_match3`` (east). Every channel is 11.88 um wide, below the
+limit of 12 um and a whole number of rows and of sites. The top's width is two match widths and one channel, 364.7 um.
+The band is the counter's height and two channels, 122.4 um, so the height is
+545.8 um, 1.497 times the width. The outlines are recomputed from the first
+placed cell area and fixed at RTL freeze.
+
+The south pair is placed R0 with the pin edge on its north side, and the north
+pair is placed MX so that its pin edge also faces the band. One abstract serves
+all four. On the pin edge the ``hdr_*`` pins sit at the west end, the ``res_*``
+pins at the east end, and the ``upd_*``, ``flip_*`` and ``cfg_*`` pins between
+them, facing the counter. The counter is placed in the middle of the band with
+pins on its north and south edges. The top logic fills the band on either side
+of it. The skid buffer, issue register, length line and reset synchronizer stand
+at the west end, and the config hub, ring node, merge and ``act_*`` register at
+the east end. Ring, tick and scan wires run north and south on M7 over the
+partitions into the band ends.
+
+The gaps above and below the counter are the only east-west routes past it,
+because the partitions own M1 to M6 and M7 runs vertically. A gap of 11.88 um
+has 247 M4 tracks and 185 M6 tracks, 432 in all, and is budgeted at 65% of them,
+280 tracks (DR-10). The header to ``u_match1`` or ``u_match3`` crosses a gap
+from the counter's west end to that partition's header pins. The results of
+``u_match0`` and ``u_match2`` drop into the counter's feedthrough register, and
+those of the east pair leave at the east end, so no result crosses a gap
+(SR-4).
+
+.. list-table:: Busiest cross-sections of the gaps
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Wires
+     - North, at the length pins
+     - North, east of them
+     - South
+   * - header to the east partition (``hdr_valid``, ``hdr_data``)
+     - 257
+     - 257
+     - 257
+   * - reset to the east partition and to the east end
+     - 2
+     - 2
+     - 1
+   * - clock trunk, double width and spacing
+     - 3
+     - 3
+     - 0
+   * - length line into the counter's west end
+     - 14
+     - 0
+     - 0
+   * - ``upd_stall`` from the counter's west end
+     - 0
+     - 0
+     - 1
+   * - configuration port of the west partition
+     - 0
+     - 10
+     - 10
+   * - tracks used, of 432
+     - 276 (63.9%)
+     - 272 (63.0%)
+     - 269 (62.3%)
+
+The west partition's configuration pins stand east of the counter's length pins,
+so the two never share a cross-section. East of the header pins a gap carries only the
+configuration ports of the west partition and the counter, ``cfg_window`` and
+``tick``, about 40 wires.
+
+Inside a match partition the logic strip runs along the pin edge and holds the
+header register, key extract, config node, priority encoder and result
+registers. The field SRAMs stand below it in four columns of three, two, two and
+three, in facing pairs (one MY, one R0) around two vertical channels, because
+all their pins are on one edge on M4. Each channel takes the read data of five
+SRAMs, forms a five-input partial AND per rule beside the read pins, and sends
+256 partial products to the final AND at the priority encoder. With the 256-bit
+write data, a channel carries about 512 vertical wires. A channel of 20 um has
+555 M3 and 416 M5 tracks, so those wires take about half of them and the 256
+AND gates fit beside them. Four columns of 33.25 um and two channels make 173 um
+of the 176.4 um width, and a three-SRAM column is 140.4 um tall, which leaves a
+strip of 71 um. The action SRAM stands below the two SRAMs of the column next to
+the priority encoder. Macros are never turned by 90 degrees.
+
+Inside the counter the input register, crossbar and queues sit at the centre
+near the update pins, and four banks stand at each of the east and west ends,
+each with its two SRAMs facing the bank's read-modify-write logic. The flip
+queues stand by the flip pins of their stage.
+
+
+Power
+-----
+
+Partitions use M1 to M6. M1 and M2 carry the rails, M5 and M6 the straps, M5
+straps reach the SRAMs' M4 supply pins, and the supply pins of a partition are
+on M6. The top routes signals up to M7 and carries power on M7, M8 and M9,
+reaching the partitions' M6 pins through M7. Power enters from flip-chip bumps
+on M9, VDD and VSS each on a 40 um grid, and the top's sign-off configuration
+lists each bump as several source points across its pad (DR-12).
+
+.. list-table:: Power estimate at 1.0 GHz
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - SRAM
+     - Density with logic
+     - Per instance
+   * - match partition
+     - 10 x 3.0 + 1.5 = 31.5 mW
+     - about 0.9 W/mm\ :sup:`2`
+     - about 34 mW
+   * - counter partition
+     - 16 x 2.0 = 32 mW
+     - about 1.7 W/mm\ :sup:`2`
+     - about 33 mW
+
+Static IR drop is limited to 2% per rail. The drop from a bump to a partition's
+M6 pins and the drop from those pins to a cell add, so the limit is shared
+between the levels. The top carries the current of the whole die from the bumps
+through M9, M8 and M7, while inside a partition the current travels only from
+the nearest M7 crossing down to the cells. The top therefore gets 1.5% and each
+partition 0.5%. The counter draws about twice the current density of a match
+partition, so the M8 and M9 straps over it are widened until its region meets
+the top's share.
+
+
+Constraints
+-----------
+
+Each level has one SDC per mode, arranged by clock and interface. Port delays
+count from the mean clock arrival at the registers. Cells and nets are derated
+by 5% early and late, and the SRAMs, which have only a typical view, by 10%.
+Every top port has a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. Every
+exception has a written reason in the SDC. The crossings between ``clk`` and
+``ring_clk`` and the paths from ``rst_n`` and ``ring_rst_n`` to their
+synchronizers are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
+with ``set_false_path -hold``, because their data is held until acknowledged and
+only its skew matters. No clock groups and no other false paths are used.
+
+The top's port delays are those of the requirements. The outside takes 650 ps of
+the cycle at the parser ports in both directions, 450 ps at the results, 500 ps
+at the tick and 1.8 ns of the ring's 4.0 ns, so the parser leaves 35% of the
+cycle inside. Scan ports get 40% of the
+clock period in each mode, and in ``shift`` every other port of every level
+does too.
+
+Partition budgets start from the top floorplan and are derived in the port
+budgets document. The ``hdr_*`` input budget of ``acl_match`` is set by the
+farthest placement, ``u_match1`` or ``u_match3``, so that the one match SDC
+serves all four instances unchanged. The budgets are revised once from the first
+flat run with extracted parasitics across both levels, and the budgets before
+and after are kept with the constraints.
+
+The targets that the sign-off command does not measure are held by the
+project's own scripts: utilization and outline aspect, channel width, SLVT share
+per level (at most 28%), flat clock insertion delay, flat setup and hold in both
+modes at every corner with all four match instances, scan chain length by a
+shift simulation, and a four-state simulation in which no control output is
+unknown after reset.
+
+
+Verification
+------------
+
+The interface specification and a SystemVerilog reference model come before the
+RTL. The top-level testbench is self-checking against that model and is
+written from the specification.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Cases
+   * - ``workload``
+     - Random hits at full rate. Prints the throughput figures and gives the
+       activity for power.
+   * - ``same_index``
+     - One rule index hit in every stage at full rate.
+   * - ``same_rule``
+     - Back-to-back hits on one rule.
+   * - ``bank_stall``
+     - Bank conflicts up to the stall.
+   * - ``install``
+     - Installs and rule clears during traffic, and the reinstall of a flipped
+       rule.
+   * - ``read_race``
+     - Counter reads racing updates to the same entry.
+   * - ``burst``
+     - Threshold crossings, a threshold lowered below the bytes counted, window
+       closes with flips in flight, and old-window state.
+   * - ``idle_windows``
+     - A rule idle over many windows.
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, an access in the first cycle after it,
+       a request pending across it, and a short reset pulse.
+   * - ``ring_reset``
+     - Ring reset alone in mid-traffic with a read pending.
+   * - ``ring_chain``
+     - Frames through a chain of nodes, with responses between passing frames.
+
+The assertion ``crossing_latency`` at ``act_*`` checks the crossing latency in
+every run.
