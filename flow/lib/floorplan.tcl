@@ -1,0 +1,191 @@
+proc block_macros {{master_pattern *}} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $master_pattern [$master getName]]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# first bus index in a hierarchical name, so g_bank\[3\].u_bank gives 3
+proc instance_index {inst} {
+  if {[regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+    return $index
+  }
+  return -1
+}
+
+proc sort_by_index {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [instance_index $inst] [$inst getName] $inst]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 [lsort -dictionary -index 1 $keyed]] {
+    lappend sorted [lindex $item 2]
+  }
+  return $sorted
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# cell and macro area with every flop already in its scan form, in um2
+proc netlist_area {} {
+  global scan_twins
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+      continue
+    }
+    set name [$master getName]
+    foreach {plain scan} $scan_twins {
+      if {[string match ${plain}_* $name]} {
+        set twin [[ord::get_db] findMaster [string map [list $plain $scan] $name]]
+        set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+        break
+      }
+    }
+    set cells [expr {$cells + $area}]
+  }
+  return [list $macros $cells]
+}
+
+# core width for an area and a die aspect (height over width) with a margin around the core
+proc core_width_for {area aspect margin} {
+  set a $aspect
+  set b [expr {2.0 * $margin * ($aspect - 1.0)}]
+  return [expr {(-$b + sqrt($b * $b + 4.0 * $a * $area)) / (2.0 * $a)}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# lower left corner in um, snapped so that macro pins stay on the M4 tracks and rows on the site grid
+proc place_block {inst x y orient} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  if {[snap_down $x 0.054] >= [microns [$core xMin]]} {
+    set x [snap_down $x 0.054]
+  } else {
+    set x [snap_up $x 0.054]
+  }
+  if {[snap_up $y 0.048] + [microns [$master getHeight]] <= [microns [$core yMax]]} {
+    set y [snap_up $y 0.048]
+  } else {
+    set y [snap_down $y 0.048]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "macro %-48s %-20s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+# block ports of one bus or name, in bit order
+proc port_bits {pattern} {
+  set keyed {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name] || [string match "$pattern\\\[*\\\]" $name]} {
+      set bit 0
+      regexp {\[(\d+)\]$} $name -> bit
+      lappend keyed [list $bit $name]
+    }
+  }
+  set names {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend names [lindex $item 1]
+  }
+  return $names
+}
+
+proc bus_slice {bus low high} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+
+# pins spread evenly between two fractions of an edge; north and south on M5, east and west on M4
+set pins_placed {}
+proc place_edge_pins {side from to names} {
+  global pins_placed
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set x0 [microns [$die xMin]]
+  set y0 [microns [$die yMin]]
+  set x1 [microns [$die xMax]]
+  set y1 [microns [$die yMax]]
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  if {$side in {north south}} {
+    set layer M5
+    set track 0.048
+    set offset 0.012
+    set start [expr {$x0 + $from * ($x1 - $x0)}]
+    set span [expr {($to - $from) * ($x1 - $x0)}]
+    set size {0.024 0.192}
+  } else {
+    set layer M4
+    set track 0.048
+    set offset 0.012
+    set start [expr {$y0 + $from * ($y1 - $y0)}]
+    set span [expr {($to - $from) * ($y1 - $y0)}]
+    set size {0.192 0.024}
+  }
+  set pitch [expr {$span / $count}]
+  if {$pitch < 2 * $track} {
+    error "$count pins do not fit $side between $from and $to"
+  }
+  set index 0
+  foreach name $names {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "no port $name"
+    }
+    if {$name in $pins_placed} {
+      error "port $name placed twice"
+    }
+    set along [expr {$start + ($index + 0.5) * $pitch}]
+    set along [expr {$offset + round(($along - $offset) / $track) * $track}]
+    switch $side {
+      north {set location [list $along $y1]}
+      south {set location [list $along $y0]}
+      east {set location [list $x1 $along]}
+      west {set location [list $x0 $along]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    lappend pins_placed $name
+    incr index
+  }
+}
+
+proc check_all_pins_placed {} {
+  global pins_placed
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getName] ni $pins_placed} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "ports without a place: $missing"
+  }
+}
