@@ -1,0 +1,75 @@
+LEVELS = manas_acl acl_match acl_counter
+PARTITIONS = acl_match acl_counter
+
+# words of a list without repeats, in their order
+uniq = $(if $(1),$(firstword $(1)) $(call uniq,$(filter-out $(firstword $(1)),$(1))))
+
+# design files and bench runs come from designs/LEVEL.json
+json_words = $(shell python3 -c 'import json, sys, functools; value = functools.reduce(dict.get, sys.argv[2:], json.load(open(sys.argv[1]))); print(value if isinstance(value, str) else " ".join(value))' $(1) $(2))
+$(foreach level,$(LEVELS),$(eval FILES_$(level) := $(call uniq,$(foreach pattern,$(call json_words,designs/$(level).json,files),$(wildcard $(pattern))))))
+level_files = $(FILES_$(1))
+BENCH_FILES := $(call uniq,$(foreach pattern,$(call json_words,designs/manas_acl.json,bench files),$(wildcard $(pattern))))
+BENCH_TOP := $(call json_words,designs/manas_acl.json,bench top)
+BENCH_RUNS := $(subst +test=,,$(call json_words,designs/manas_acl.json,bench plusargs))
+MODEL_FILES := $(wildcard models/*.sv)
+
+# content stamp: the sha256 of the files and of the command, rewritten only when one of them changes
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); printf '%s\n' '$(subst ','\'',$(2))' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: all synth $(addprefix synth-,$(LEVELS)) bench signoff-early $(addprefix signoff-early-,$(LEVELS)) \
+	check validate ci signoff FORCE
+FORCE:
+
+all: synth
+
+# synthesis
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/1_synth.v
+
+# top-level testbench, every run
+bench: $(addprefix build/bench/run.,$(addsuffix .log,$(BENCH_RUNS)))
+	@echo "bench: $(words $^) runs passed"
+
+# sign-off configurations and locked limits
+validate:
+	for config in $(addprefix signoff/,$(addsuffix .toml,$(LEVELS))) $(wildcard signoff/*.limits.toml); do \
+		signoff validate $$config || exit 1; \
+	done
+	signoff lock
+
+# sign-off checks that need only sources; mutants join once the bench passes
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+check: validate
+	status=0; for level in $(PARTITIONS) manas_acl; do \
+		signoff run signoff/$$level.toml --only $(SIGNOFF_SOURCE_CHECKS) || status=1; \
+	done; exit $$status
+
+# early sign-off of each level on its placed database, else on its netlist
+EARLY_acl_match ?= build/acl_match/1_synth.v
+EARLY_acl_counter ?= build/acl_counter/1_synth.v
+EARLY_manas_acl ?= build/manas_acl/1_synth.v
+signoff-early: $(addprefix signoff-early-,$(LEVELS))
+
+# the top is timed with the partitions' abstract and corner views, which the flow writes
+PARTITION_VIEWS = $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef $(foreach corner,slow typical fast,build/$(part)/$(part)_$(corner).lib))
+signoff-early-manas_acl: $(PARTITION_VIEWS)
+
+$(addprefix signoff-early-,$(LEVELS)): signoff-early-%: FORCE
+	$(MAKE) $(EARLY_$*)
+	signoff run signoff/$*.toml --early $(EARLY_$*)
+
+# continuous integration
+ci: check synth signoff-early equivalence $(CI_FLOW_TARGETS)
+
+# whole sign-off, partitions first, on the final databases and views that the flow names
+signoff: $(SIGNOFF_INPUTS)
+	status=0; for level in $(PARTITIONS) manas_acl; do \
+		signoff run signoff/$$level.toml || status=1; \
+	done; exit $$status

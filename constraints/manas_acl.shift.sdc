@@ -1,0 +1,63 @@
+source /opt/signoff/sdc.tcl
+
+# clk, scan shift
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ring_clk, scan shift
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the srams have a typical view only, so they carry twice the derate; they stand here only in a flat run
+set srams [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram_256x64 */fakeregfile_128x64}]
+if {[llength $srams]} {
+  set_timing_derate -early 0.90 -cell_delay $srams
+  set_timing_derate -late 1.10 -cell_delay $srams
+}
+
+# shift mode holds the scan enable high, which also holds every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+set outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# clk ports at 40% of the shift period
+set clk_inputs [get_ports {hdr_valid hdr_data[*] hdr_len[*] tick scan_en scan_in[*]}]
+set clk_outputs [get_ports {hdr_ready act_valid act_action[*] act_hit[*] act_index[*] scan_out[*]}]
+set_input_delay {*}$outside -max 4000 $clk_inputs
+set_input_delay {*}$outside -min 0 $clk_inputs
+set_output_delay {*}$outside -max 4000 $clk_outputs
+set_output_delay {*}$outside -min 0 $clk_outputs
+
+# register ring at 40% of the shift period
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_valid ring_in_sof ring_in_data[*]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_sof ring_in_data[*]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
+
+# rst_n and ring_rst_n are asynchronous at the pins and reach only the first stage of their own
+# synchronizer, so they get a bound of one functional clk period and no hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# hold of an asynchronous input is covered by the two-flop synchronizer
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clk and ring_clk stay asynchronous in shift; the functional crossings keep their bound of one
+# functional clk period, since the chains never cross between the domains
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# hold across the asynchronous crossing is covered by the synchronizers
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,327 @@
+Port budgets
+============
+
+Every port of a partition carries an input or output delay in the partition's
+own constraints (``constraints/acl_match.func.sdc`` and
+``constraints/acl_counter.func.sdc``). The delay is the part of the clock period
+spent outside the partition, counted from the mean clock arrival at the
+registers. What remains after the 30 ps setup uncertainty is the partition's
+own share, so the outside and inside budgets of a port add up to 970 ps. One
+``acl_match`` constraint set serves all four instances, which means that each
+``acl_match`` budget is set by the instance that needs most time outside.
+
+The budgets below are the first ones, derived from the top floorplan before any
+layout. They are revised once, from the first flat run with extracted
+parasitics across both levels, and both sets stay in the history at the end of
+this document.
+
+
+Floorplan used for the budgets
+------------------------------
+
+The top is 364 um wide and 546 um tall (see the specification, section
+Floorplan). Coordinates are in um from the south-west corner of the die.
+
+.. list-table:: Placements
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Instance
+     - Area (x, y)
+     - Orientation
+     - Pin edge
+   * - ``u_match0``
+     - 0 to 176, 334 to 546
+     - MX
+     - south
+   * - ``u_match1``
+     - 188 to 364, 334 to 546
+     - MX
+     - south
+   * - ``u_match2``
+     - 0 to 176, 0 to 212
+     - R0
+     - north
+   * - ``u_match3``
+     - 188 to 364, 0 to 212
+     - R0
+     - north
+   * - ``u_counter``
+     - 83.5 to 280.5, 223.5 to 322.5
+     - R0
+     - north and south
+
+The middle band runs from y = 212 to y = 334. Its west end (x below 83.5) holds
+the skid buffer, the issue register, the length line and the reset registers.
+Its east end holds the config hub, the ring node and the merge and ``act_*``
+registers. On the pin edge of a match partition the ``hdr_*`` pins take the
+40 um at the west end and the ``res_*`` pins the east end, with the ``upd_*``,
+``flip_*`` and ``cfg_*`` pins between them.
+
+
+Wire delay
+----------
+
+A buffered wire on M4 to M6 is taken at 60 ps per 100 um at the slow corner
+(0.63 V, 100 C). That is a BUFx4 every 75 um or so, at about 35 ps a stage with
+its wire segment (20 ohm/um and 0.19 fF/um on M4). A register's clock to output
+is taken at 70 ps and every estimate carries the 5% derate. Wires in the 12 um
+gaps beside the counter may detour, since the gaps are filled to 65% of their
+tracks.
+
+
+Header budget
+-------------
+
+The issue register sits at the west end of the middle band, at about
+x = 40 to 80, y = 273. Its outputs fan out to the ``hdr_*`` pins of all four
+match partitions.
+
+.. list-table:: Header wire to each instance
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Instance
+     - Route
+     - Length
+   * - ``u_match0``, ``u_match2``
+     - 61 um north or south
+     - about 100 um with the pin spread
+   * - ``u_match1``, ``u_match3``
+     - 110 to 150 um east in a gap, 61 um north or south
+     - about 230 um
+
+The farthest placement (``u_match1`` or ``u_match3``) gives 70 ps of clock to
+output, 140 ps of wire and 30 ps for the four-way split, 252 ps with the
+derate. The ``hdr_*`` input delay is 550 ps, which leaves about 300 ps for
+detours in the gaps and for skew between the top register and the partition.
+Inside the partition 420 ps remain for a pin to header register path of one or
+two buffers.
+
+
+Links between partitions
+------------------------
+
+Where one partition drives another, the driver's inside budget, the top wire
+and the receiver's inside budget add up to 970 ps. The driver's output delay is
+the wire plus the receiver's share, and the receiver's input delay is the
+driver's share plus the wire. Every such link spans the 12 um channel and at
+most about 150 um along the partition edges, which is about 100 ps of wire.
+Each link is given 180 ps.
+
+.. list-table:: Partition to partition links (ps)
+   :header-rows: 1
+   :widths: 34 22 12 22
+
+   * - Link
+     - Driver inside
+     - Wire
+     - Receiver inside
+   * - ``upd_*``, ``acl_match`` to ``acl_counter``
+     - 320
+     - 180
+     - 470
+   * - ``res_*``, ``u_match0`` and ``u_match2`` to the counter feedthrough
+     - 320
+     - 180
+     - 470
+   * - ``flip_*``, ``acl_counter`` to ``acl_match``
+     - 170
+     - 180
+     - 620
+
+A burst flag is set directly from the ``flip_*`` pins, through the 8-bit index
+decode to 256 flags, so the match partition gets 620 ps for it. The counter
+must then drive ``flip_*`` from its flip registers placed at the pins.
+
+
+Functional mode budgets
+-----------------------
+
+The partitions' ports on ``clk`` at 1000 ps.
+
+.. list-table:: ``acl_match`` (ps)
+   :header-rows: 1
+   :widths: 34 8 12 12 34
+
+   * - Ports
+     - Dir
+     - Outside
+     - Inside
+     - Other end
+   * - ``rst_n``
+     - in
+     - 350
+     - 620
+     - reset register of this partition in the top
+   * - ``hdr_valid``, ``hdr_data``
+     - in
+     - 550
+     - 420
+     - issue register, farthest placement
+   * - ``flip_valid``, ``flip_kind``, ``flip_index``, ``flip_epoch``
+     - in
+     - 350
+     - 620
+     - counter flip registers
+   * - ``cfg_in_valid``, ``cfg_in_data``
+     - in
+     - 500
+     - 470
+     - hub, about 300 um away for ``u_match0`` and ``u_match2``
+   * - ``res_valid``, ``res_hit``, ``res_index``, ``res_action``
+     - out
+     - 650
+     - 320
+     - counter feedthrough or top delay register
+   * - ``upd_valid``, ``upd_index``
+     - out
+     - 650
+     - 320
+     - counter input register
+   * - ``cfg_out_valid``, ``cfg_out_data``
+     - out
+     - 650
+     - 320
+     - hub
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 400
+     - 570
+     - top scan ports, 40% of the period
+
+.. list-table:: ``acl_counter`` (ps)
+   :header-rows: 1
+   :widths: 34 8 12 12 34
+
+   * - Ports
+     - Dir
+     - Outside
+     - Inside
+     - Other end
+   * - ``rst_n``
+     - in
+     - 350
+     - 620
+     - reset register of the counter in the top
+   * - ``upd_valid``, ``upd_index``
+     - in
+     - 500
+     - 470
+     - match update registers
+   * - ``upd_len``
+     - in
+     - 500
+     - 470
+     - length line at the west end of the band
+   * - ``tick``, ``cfg_window``
+     - in
+     - 500
+     - 470
+     - tick register, hub
+   * - ``res_in_valid``, ``res_in_hit``, ``res_in_index``, ``res_in_action``
+     - in
+     - 500
+     - 470
+     - result registers of ``u_match0`` and ``u_match2``
+   * - ``cfg_in_valid``, ``cfg_in_data``
+     - in
+     - 400
+     - 570
+     - hub, next to the east end of the counter
+   * - ``upd_stall``
+     - out
+     - 650
+     - 320
+     - ingress at the west end of the band
+   * - ``flip_valid``, ``flip_kind``, ``flip_index``, ``flip_epoch``
+     - out
+     - 800
+     - 170
+     - burst flags of the four match partitions
+   * - ``res_out_valid``, ``res_out_hit``, ``res_out_index``, ``res_out_action``
+     - out
+     - 650
+     - 320
+     - merge register at the east end of the band
+   * - ``cfg_out_valid``, ``cfg_out_data``
+     - out
+     - 650
+     - 320
+     - hub
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 400
+     - 570
+     - top scan ports, 40% of the period
+
+``rst_n`` of a partition fans out to several thousand registers, so the
+partition keeps 620 ps for its buffer tree. Its reset register in the top is
+placed at the partition's pin.
+
+In shift mode every port of both partitions has 4000 ps outside, 40% of the
+10 ns shift period, as the top's own ports do.
+
+
+Top ports
+---------
+
+The top's budgets are the specification's and stand in the locked limits: 650 ps
+for the parser ports, 450 ps for ``act_*``, 500 ps for ``tick``, 1.8 ns of the
+4 ns ``ring_clk`` period for the ring ports and 40% of the clock for the scan
+ports. ``rst_n`` and ``ring_rst_n`` are asynchronous and carry a maximum delay
+of 1.0 ns to their synchronizers, and so does every crossing between ``clk`` and
+``ring_clk``.
+
+
+Budget history
+--------------
+
+.. list-table:: ``acl_match`` input and output delays, functional mode (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Before
+     - After
+   * - ``rst_n``
+     - 350
+     -
+   * - ``hdr_*``
+     - 550
+     -
+   * - ``flip_*``
+     - 350
+     -
+   * - ``cfg_in_*``
+     - 500
+     -
+   * - ``res_*``, ``upd_*``, ``cfg_out_*``
+     - 650
+     -
+
+.. list-table:: ``acl_counter`` input and output delays, functional mode (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Before
+     - After
+   * - ``rst_n``
+     - 350
+     -
+   * - ``upd_*`` inputs, ``tick``, ``cfg_window``, ``res_in_*``
+     - 500
+     -
+   * - ``cfg_in_*``
+     - 400
+     -
+   * - ``upd_stall``, ``res_out_*``, ``cfg_out_*``
+     - 650
+     -
+   * - ``flip_*``
+     - 800
+     -
+
+The "after" column is filled by the rebudget from the first flat run with
+extracted parasitics.
