@@ -15,39 +15,34 @@ module cfg_tx #(
 
   logic [COUNT_BITS-1:0] remaining;
   logic [WIDTH-1:0]      shift;
+  logic                  load;
 
-  assign busy = (remaining != '0);
+  assign load = send && !busy;
 
   // load on send, then one nibble a cycle, msb first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= '0;
-    end else if (send && !busy) begin
+      busy <= 1'b0;
+    end else if (load) begin
       remaining <= COUNT_BITS'(NIBBLES);
+      busy <= 1'b1;
     end else if (busy) begin
       remaining <= remaining - 1'b1;
+      busy <= (remaining != COUNT_BITS'(1));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send && !busy) begin
+    if (load) begin
       shift <= word;
     end else if (busy) begin
       shift <= {shift[WIDTH-5:0], 4'b0};
     end
   end
 
-  // registered valid for the port budget
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (send && !busy) begin
-      out_valid <= 1'b1;
-    end else if (remaining == COUNT_BITS'(1)) begin
-      out_valid <= 1'b0;
-    end
-  end
-
+  // busy is a register, so the port is driven by one
+  assign out_valid = busy;
   assign out_data = shift[WIDTH-1:WIDTH-4];
 
 endmodule
