@@ -1,0 +1,1836 @@
+module manas_acl_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import acl_pkg::*;
+  import acl_model::*;
+
+  // design ports
+  logic clk;
+  logic rst_n;
+  logic hdr_valid;
+  logic [HDR_BITS-1:0] hdr_data;
+  logic [LEN_BITS-1:0] hdr_len;
+  wire hdr_ready;
+  wire act_valid;
+  wire [ACTION_BITS-1:0] act_action;
+  wire [STAGES-1:0] act_hit;
+  wire [STAGES*INDEX_BITS-1:0] act_index;
+  logic tick;
+  logic ring_clk;
+  logic ring_rst_n;
+  wire ring_in_valid;
+  wire ring_in_sof;
+  wire [15:0] ring_in_data;
+  wire ring_out_valid;
+  wire ring_out_sof;
+  wire [15:0] ring_out_data;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  manas_acl dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hdr_valid(hdr_valid),
+    .hdr_data(hdr_data),
+    .hdr_len(hdr_len),
+    .hdr_ready(hdr_ready),
+    .act_valid(act_valid),
+    .act_action(act_action),
+    .act_hit(act_hit),
+    .act_index(act_index),
+    .tick(tick),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_sof(ring_in_sof),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_sof(ring_out_sof),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ring: master -> node 1 -> node 2 -> dut -> node 3 -> master when chained, else master -> dut -> master
+  logic master_valid;
+  logic master_sof;
+  logic [15:0] master_data;
+  logic nodes_rst_n;
+  bit chain;
+  wire node1_valid;
+  wire node1_sof;
+  wire [15:0] node1_data;
+  wire node2_valid;
+  wire node2_sof;
+  wire [15:0] node2_data;
+  wire node3_valid;
+  wire node3_sof;
+  wire [15:0] node3_data;
+
+  ring_neighbour #(.SEED(11)) u_node1 (
+    .clk(ring_clk), .rst_n(nodes_rst_n),
+    .in_valid(master_valid), .in_sof(master_sof), .in_data(master_data),
+    .out_valid(node1_valid), .out_sof(node1_sof), .out_data(node1_data)
+  );
+
+  ring_neighbour #(.SEED(23)) u_node2 (
+    .clk(ring_clk), .rst_n(nodes_rst_n),
+    .in_valid(node1_valid), .in_sof(node1_sof), .in_data(node1_data),
+    .out_valid(node2_valid), .out_sof(node2_sof), .out_data(node2_data)
+  );
+
+  ring_neighbour #(.SEED(37)) u_node3 (
+    .clk(ring_clk), .rst_n(nodes_rst_n),
+    .in_valid(ring_out_valid), .in_sof(ring_out_sof), .in_data(ring_out_data),
+    .out_valid(node3_valid), .out_sof(node3_sof), .out_data(node3_data)
+  );
+
+  assign ring_in_valid = chain ? node2_valid : master_valid;
+  assign ring_in_sof = chain ? node2_sof : master_sof;
+  assign ring_in_data = chain ? node2_data : master_data;
+
+  wire back_valid = chain ? node3_valid : ring_out_valid;
+  wire back_sof = chain ? node3_sof : ring_out_sof;
+  wire [15:0] back_data = chain ? node3_data : ring_out_data;
+
+  // run settings
+  string test;
+  real period_ns;
+  real ring_period_ns;
+  longint seed;
+  longint watchdog_cycles;
+  reference_model model;
+  rule_book rules;
+  rng random;
+
+  longint cycle;
+  longint ring_cycle;
+  longint trace_from;
+  longint trace_to;
+  int errors;
+
+  // reset bookkeeping
+  bit reset_done;
+  longint core_reset_fall;
+  longint core_reset_rise;
+  bit core_reset_active;
+  longint ring_reset_fall;
+  longint ring_reset_rise;
+  bit ring_reset_active;
+  longint last_ready_low;
+  longint congested_until;
+  longint ready_low_cycles;
+  longint ready_low_streak;
+  longint longest_ready_low;
+  longint stall_events;
+
+  task automatic fail(string text);
+    errors++;
+    $display("BENCH FAIL at cycle %0d: %s", cycle, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endtask
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // clocks
+
+  initial begin
+    clk = 0;
+    ring_clk = 0;
+    wait (period_ns > 0.0 && ring_period_ns > 0.0);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(0.37 * period_ns);
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  always @(posedge clk) cycle++;
+  always @(posedge ring_clk) ring_cycle++;
+
+  // packet source
+
+  typedef struct {
+    bit valid;
+    bit [255:0] header;
+    bit [13:0] length;
+  } planned_t;
+
+  planned_t plan [$];
+  int generate_mode;
+  int valid_percent;
+  int hit_percent;
+  int length_min;
+  int length_max;
+  bit all_hit;
+  bit distinct_banks;
+  bit configured [STAGES];
+  bit avoid [STAGES][256];
+  int candidates [STAGES][$];
+  int focus_stage;
+  int focus_rule;
+  int focus_percent;
+  int index_rule;
+  int index_percent;
+
+  localparam int GENERATE_IDLE = 0;
+  localparam int GENERATE_RANDOM = 1;
+
+  packet_t expected [$];
+  longint packet_seq;
+  longint accepted_count;
+  longint flushed_count;
+  longint act_count;
+  longint max_latency;
+  bit ready_seen;
+
+  // measurement window
+  longint measure_start;
+  longint measure_length;
+  longint measured_packets;
+  longint measured_updates;
+
+  function automatic int bank_of(int s, int r);
+    return ((r % 8) + 2 * s) % 8;
+  endfunction
+
+  function automatic int pick_rule(int s);
+    int r;
+    int tries;
+    for (tries = 0; tries < 64; tries++) begin
+      if (focus_percent > 0 && s == focus_stage && random.chance(focus_percent)) return focus_rule;
+      if (index_percent > 0 && random.chance(index_percent)) return index_rule;
+      if (candidates[s].size() > 0) r = candidates[s][random.range(0, candidates[s].size() - 1)];
+      else if (rules.active_list[s].size() > 0) r = rules.active_list[s][random.range(0, rules.active_list[s].size() - 1)];
+      else return -1;
+      if (!avoid[s][r]) return r;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit build_packet(output bit [255:0] header);
+    int target [STAGES];
+    bit [3:0] hit;
+    bit [31:0] index;
+    bit unknown;
+    bit good;
+    bit [7:0] banks;
+    bit use_index;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      use_index = index_percent > 0 && random.chance(index_percent);
+      for (int s = 0; s < STAGES; s++) begin
+        if (!configured[s]) target[s] = -2;
+        else if (use_index) target[s] = index_rule;
+        else if (all_hit || random.chance(hit_percent)) target[s] = pick_rule(s);
+        else target[s] = -1;
+        if (use_index && avoid[s][index_rule]) target[s] = -1;
+      end
+      for (int retry = 0; retry < 6; retry++) begin
+        header = rules.header_for(random, target, random.wide());
+        model.lookup(header, hit, index, unknown);
+        good = !unknown;
+        banks = '0;
+        for (int s = 0; s < STAGES; s++) begin
+          if (target[s] >= 0 && !hit[s]) good = 0;
+          if (target[s] == -1 && hit[s]) good = 0;
+          if (hit[s] && avoid[s][index[8*s +: 8]]) good = 0;
+          if (hit[s] && distinct_banks) begin
+            if (banks[bank_of(s, int'(index[8*s +: 8]))]) good = 0;
+            banks[bank_of(s, int'(index[8*s +: 8]))] = 1;
+          end
+        end
+        if (good) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void next_packet(output planned_t p);
+    p.valid = 0;
+    p.header = random.wide();
+    p.length = 14'(random.next());
+    if (plan.size() > 0) begin
+      p = plan.pop_front();
+      return;
+    end
+    if (generate_mode == GENERATE_IDLE) return;
+    if (!random.chance(valid_percent)) return;
+    p.valid = 1;
+    p.length = 14'(random.range(length_min, length_max));
+    if (!build_packet(p.header)) begin
+      if (all_hit || distinct_banks) p.valid = 0;
+    end
+  endfunction
+
+  // a header built now for a chosen target set, checked against the present rules
+  function automatic bit header_for_targets(int target [STAGES], output bit [255:0] header);
+    bit [3:0] hit;
+    bit [31:0] index;
+    bit unknown;
+    bit good;
+    for (int retry = 0; retry < 40; retry++) begin
+      header = rules.header_for(random, target, random.wide());
+      model.lookup(header, hit, index, unknown);
+      good = !unknown;
+      for (int s = 0; s < STAGES; s++) begin
+        if (target[s] >= 0 && !(hit[s] && index[8*s +: 8] == 8'(target[s]))) good = 0;
+        if (target[s] == -1 && hit[s]) good = 0;
+      end
+      if (good) return 1;
+    end
+    return 0;
+  endfunction
+
+  always @(negedge clk) begin
+    planned_t p;
+    packet_t accepted;
+    if (reset_done && hdr_valid && ready_seen) begin
+      accepted.seq = packet_seq++;
+      accepted.header = hdr_data;
+      accepted.length = hdr_len;
+      accepted.accept = cycle;
+      accepted.optional = core_reset_active;
+      expected.push_back(accepted);
+      accepted_count++;
+      if (cycle >= trace_from && cycle <= trace_to) $display("accept %0d: packet %0d length %0d", cycle, accepted.seq, accepted.length);
+      if (cycle >= measure_start && cycle < measure_start + measure_length) measured_packets++;
+    end
+    if (reset_done && hdr_ready !== 1'b1) begin
+      last_ready_low = cycle;
+      ready_low_cycles++;
+      ready_low_streak++;
+      if (ready_low_streak > longest_ready_low) longest_ready_low = ready_low_streak;
+      if (ready_seen) stall_events++;
+    end else begin
+      ready_low_streak = 0;
+    end
+    if (hdr_valid && !ready_seen && reset_done) begin
+      // hold the offered header until it is taken
+    end else if (reset_done) begin
+      next_packet(p);
+      hdr_valid = p.valid;
+      hdr_data = p.header;
+      hdr_len = p.length;
+    end
+    if (cycle >= trace_from && cycle <= trace_to && (hdr_ready === 1'b1) != ready_seen) $display("ready %0d: %b", cycle, hdr_ready);
+    ready_seen = hdr_ready === 1'b1;
+  end
+
+  // results
+
+  always @(negedge clk) begin
+    result_t seen;
+    packet_t p;
+    string text;
+    longint latency;
+    bit done;
+    if (reset_done && !core_reset_active && $isunknown({act_valid, hdr_ready}))
+      fail("act_valid or hdr_ready unknown");
+    if (act_valid === 1'b1 && reset_done) begin
+      seen.action = act_action;
+      seen.hit = act_hit;
+      seen.index = act_index;
+      act_count++;
+      if (cycle >= trace_from && cycle <= trace_to && expected.size() > 0)
+        $display("act %0d: packet %0d accepted %0d length %0d hit %b index %08h action %08h", cycle, expected[0].seq,
+                 expected[0].accept, expected[0].length, seen.hit, seen.index, seen.action);
+      if (cycle >= measure_start + HEADER_TO_ACTION && cycle < measure_start + HEADER_TO_ACTION + measure_length)
+        measured_updates += $countones(act_hit);
+      model.update_slack = cycle - last_ready_low < 300 || cycle < congested_until ? 300 : 0;
+      done = 0;
+      while (!done) begin
+        if (expected.size() == 0) begin
+          fail($sformatf("act_valid with no packet in flight (action %08h hit %b index %08h)", seen.action, seen.hit, seen.index));
+          done = 1;
+        end else begin
+          p = expected.pop_front();
+          text = model.check_act(p, seen, cycle);
+          if (text == "") begin
+            done = 1;
+            latency = cycle - p.accept;
+            if (last_ready_low < p.accept - 16 && !p.optional) begin
+              if (latency > max_latency) max_latency = latency;
+              if (latency > HEADER_TO_ACTION_LIMIT)
+                fail($sformatf("packet %0d: header to action %0d cycles, limit %0d", p.seq, latency, HEADER_TO_ACTION_LIMIT));
+            end
+          end else if (!p.optional) begin
+            crossing_latency : assert (!model.crossing_missed)
+              else begin
+                errors++;
+                $error("crossing_latency: burst action missing at act_* more than %0d cycles after the crossing hit left its partition: %s",
+                       CROSSING_LIMIT, text);
+              end
+            if (!model.crossing_missed) fail(text);
+            done = 1;
+          end
+        end
+      end
+    end
+    if (model.pending_reads.size() > 0) model.flush_reads(expected.size() > 0 ? expected[0].accept : cycle + 1);
+    while (model.read_errors.size() > 0) fail(model.read_errors.pop_front());
+  end
+
+  // window ticks are scheduled ahead so that the model knows every close before any update near it
+  localparam int TICK_LEAD = 40;
+  longint tick_queue [$];
+  int tick_mode;
+  int tick_period;
+
+  always @(negedge clk) begin
+    longint edge_time;
+    edge_time = cycle + TICK_LEAD;
+    if (tick_mode == 1 && edge_time % tick_period == 0) begin
+      tick_queue.push_back(edge_time);
+      model.tick(edge_time);
+      if (model.closes.size() > 0 && model.closes[$] == edge_time && edge_time >= trace_from && edge_time <= trace_to)
+        $display("close %0d", edge_time);
+    end
+    if (tick_queue.size() > 0 && tick_queue[0] == cycle + 1) begin
+      tick = 1;
+      void'(tick_queue.pop_front());
+    end else begin
+      tick = 0;
+    end
+  end
+
+  task automatic ticks_off();
+    tick_mode = 0;
+    wait (tick_queue.size() == 0);
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic ticks_on(int period);
+    tick_period = period;
+    tick_mode = 1;
+  endtask
+
+  // ring master
+
+  class ring_frame;
+    bit [16:0] flits [$];
+    int tag;
+    int gap;
+  endclass
+
+  ring_frame tx_queue [$];
+  ring_frame tx_frame;
+  bit trace_ring;
+  int tx_gap;
+  bit tx_hold;
+  event tx_started;
+
+  bit tag_busy [256];
+  bit tag_done [256];
+  bit tag_abandoned [256];
+  bit [1:0] tag_status [256];
+  bit [63:0] tag_data [256];
+  longint tag_start [256];
+  longint tag_finish [256];
+  int tag_node [256];
+  int next_tag;
+  int ring_requests;
+  bit dut_busy;
+
+  bit [16:0] rx_flits [$];
+  bit rx_active;
+  ring_frame returned [$];
+  int stray_flits;
+
+  bit [16:0] tx_flits [$];
+  bit tx_busy;
+
+  always @(negedge ring_clk) begin
+    if (!tx_busy && tx_gap == 0 && tx_queue.size() > 0 && !tx_hold) begin
+      tx_frame = tx_queue.pop_front();
+      tx_flits = tx_frame.flits;
+      tx_gap = tx_frame.gap;
+      tx_busy = 1;
+      if (tx_frame.tag >= 0) tag_start[tx_frame.tag] = cycle;
+      if (trace_ring) $display("ring %0d frame of %0d flits, tag %0d", ring_cycle, tx_flits.size(), tx_frame.tag);
+      -> tx_started;
+    end
+    if (tx_busy) begin
+      {master_sof, master_data} = tx_flits.pop_front();
+      master_valid = 1;
+      if (tx_flits.size() == 0) tx_busy = 0;
+    end else begin
+      master_valid = 0;
+      master_sof = 0;
+      master_data = 16'(random.next());
+      if (tx_gap > 0) tx_gap--;
+    end
+  end
+
+  task automatic finish_frame();
+    ring_frame frame;
+    int tag;
+    if (!rx_active) return;
+    rx_active = 0;
+    frame = new();
+    frame.flits = rx_flits;
+    frame.tag = -1;
+    if (frame.flits[0][11:10] == 2'd2) begin
+      tag = int'(frame.flits[0][7:0]);
+      if (frame.flits.size() != 5 || frame.flits[0][15:12] != 0) begin
+        fail($sformatf("malformed response frame of %0d flits, first %04h", frame.flits.size(), frame.flits[0][15:0]));
+      end else if (tag_abandoned[tag]) begin
+        fail($sformatf("response with tag %0d, owed to a node that was reset since", tag));
+      end else if (!tag_busy[tag] || tag_done[tag]) begin
+        fail($sformatf("response with tag %0d, which no request waits for", tag));
+      end else begin
+        tag_status[tag] = frame.flits[0][9:8];
+        tag_data[tag] = {frame.flits[1][15:0], frame.flits[2][15:0], frame.flits[3][15:0], frame.flits[4][15:0]};
+        tag_finish[tag] = cycle;
+        tag_done[tag] = 1;
+      end
+    end else begin
+      returned.push_back(frame);
+    end
+  endtask
+
+  always @(negedge ring_clk) begin
+    if (back_valid === 1'b1 && reset_done) begin
+      if (back_sof) begin
+        finish_frame();
+        rx_flits.delete();
+        rx_active = 1;
+        rx_flits.push_back({1'b1, back_data});
+      end else if (rx_active) begin
+        rx_flits.push_back({1'b0, back_data});
+      end else begin
+        stray_flits++;
+        if (!ring_reset_active) fail($sformatf("ring flit %04h outside any frame", back_data));
+      end
+    end else begin
+      finish_frame();
+    end
+  end
+
+  function automatic int allocate_tag();
+    for (int i = 0; i < 256; i++) begin
+      next_tag = (next_tag + 1) % 256;
+      if (!tag_busy[next_tag] && !tag_abandoned[next_tag]) begin
+        tag_busy[next_tag] = 1;
+        tag_done[next_tag] = 0;
+        return next_tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic ring_frame request_frame(bit write, bit [15:0] address, bit [63:0] data, int hops, int tag);
+    ring_frame frame;
+    frame = new();
+    frame.tag = tag;
+    frame.gap = 0;
+    frame.flits.push_back({1'b1, 4'(hops), 2'(write), 2'b00, 8'(tag)});
+    frame.flits.push_back({1'b0, address});
+    if (write) begin
+      frame.flits.push_back({1'b0, data[63:48]});
+      frame.flits.push_back({1'b0, data[47:32]});
+      frame.flits.push_back({1'b0, data[31:16]});
+      frame.flits.push_back({1'b0, data[15:0]});
+    end
+    return frame;
+  endfunction
+
+  function automatic int dut_hops();
+    return chain ? 2 : 0;
+  endfunction
+
+  // waits for the response of a tag; gives up after limit clk cycles
+  task automatic wait_tag(int tag, int limit, output bit got);
+    longint deadline;
+    deadline = cycle + limit;
+    got = 0;
+    while (!tag_done[tag] && cycle < deadline && !tag_abandoned[tag]) @(negedge clk);
+    got = tag_done[tag];
+  endtask
+
+  // one access to the design; the model follows it
+  task automatic dut_access(bit write, bit [15:0] address, bit [63:0] data, output bit [1:0] status, output bit [63:0] read_data);
+    int tag;
+    bit got;
+    ring_frame frame;
+    string text;
+    while (dut_busy) @(negedge clk);
+    dut_busy = 1;
+    ring_requests++;
+    tag = allocate_tag();
+    tag_node[tag] = 0;
+    frame = request_frame(write, address, data, dut_hops(), tag);
+    frame.gap = 1;
+    model.request_sent(write, address, data, cycle);
+    tag_start[tag] = cycle;
+    tx_queue.push_back(frame);
+    wait_tag(tag, 4000, got);
+    status = 2'd3;
+    read_data = '0;
+    if (!got) begin
+      if (!tag_abandoned[tag]) fail($sformatf("no response to %s of %04h (tag %0d)", write ? "write" : "read", address, tag));
+      if (write) model.write_aborted(address, cycle);
+    end else begin
+      status = tag_status[tag];
+      read_data = tag_data[tag];
+      if (status == 2'd1) begin
+        if (core_reset_fall < tag_start[tag] - 8 && core_reset_rise < tag_start[tag] - 400)
+          fail($sformatf("%s of %04h answered 'aborted by a reset' with no core reset since it was sent", write ? "write" : "read", address));
+        if (read_data != 0) fail($sformatf("aborted response carries data %016h", read_data));
+        if (write) model.write_aborted(address, tag_finish[tag]);
+      end else if (write) begin
+        text = model.write_done(address, data, status, read_data, tag_start[tag], tag_finish[tag]);
+        if (text != "") fail(text);
+      end else begin
+        text = model.read_done(address, status, read_data, tag_start[tag], tag_finish[tag]);
+        if (text != "") fail(text);
+      end
+    end
+    tag_busy[tag] = 0;
+    dut_busy = 0;
+  endtask
+
+  task automatic write_register(bit [15:0] address, bit [63:0] data);
+    bit [1:0] status;
+    bit [63:0] read_data;
+    dut_access(1, address, data, status, read_data);
+  endtask
+
+  task automatic read_register(bit [15:0] address, output bit [63:0] data);
+    bit [1:0] status;
+    dut_access(0, address, '0, status, data);
+  endtask
+
+  task automatic check_register(bit [15:0] address);
+    bit [63:0] data;
+    read_register(address, data);
+  endtask
+
+  // configuration tasks
+
+  task automatic load_staging(int s, bit [255:0] word);
+    for (int piece = 0; piece < 4; piece++) begin
+      if (!model.staging_known[s][piece] || model.staging[s][64*piece +: 64] != word[64*piece +: 64])
+        write_register(match_address(s, piece), word[64*piece +: 64]);
+    end
+  endtask
+
+  task automatic write_field_word(int s, int f, int v, bit [255:0] word);
+    load_staging(s, word);
+    write_register(match_address(s, 'h400 + 64 * f + v), '0);
+  endtask
+
+  task automatic write_action(int s, int r);
+    bit [31:0] normal;
+    bit [31:0] burst;
+    normal = 32'(random.next());
+    burst = ~normal ^ 32'(random.range(1, 1 << 20));
+    write_register(match_address(s, 'h800 + r), {burst, normal});
+  endtask
+
+  task automatic write_enable(int s, bit [255:0] enable);
+    for (int piece = 0; piece < 4; piece++) begin
+      if (model.enable[s][64*piece +: 64] != enable[64*piece +: 64])
+        write_register(match_address(s, 'h20 + piece), enable[64*piece +: 64]);
+    end
+  endtask
+
+  function automatic bit [255:0] active_mask(int s);
+    bit [255:0] mask;
+    mask = '0;
+    for (int i = 0; i < rules.active_list[s].size(); i++) mask[rules.active_list[s][i]] = 1;
+    return mask;
+  endfunction
+
+  // the words of every key value in every field SRAM are written before a rule is enabled
+  task automatic setup_stage(int s);
+    bit [255:0] words [$];
+    bit done [$];
+    longint begin_cycle;
+    int writes;
+    begin_cycle = cycle;
+    writes = ring_requests;
+    for (int f = 0; f < FIELDS; f++) write_register(match_address(s, 'h10 + f), 64'(rules.offset[s][f]));
+    for (int f = 0; f < FIELDS; f++) begin
+      int values [$];
+      rules.field_values(s, f, values);
+      words.delete();
+      done.delete();
+      foreach (values[k]) begin
+        words.push_back(rules.word(s, f, values[k]));
+        done.push_back(0);
+      end
+      foreach (values[k]) begin
+        if (!done[k]) begin
+          load_staging(s, words[k]);
+          for (int u = k; u < values.size(); u++) begin
+            if (!done[u] && words[u] == words[k]) begin
+              write_register(match_address(s, 'h400 + 64 * f + values[u]), '0);
+              done[u] = 1;
+            end
+          end
+        end
+      end
+    end
+    for (int i = 0; i < rules.active_list[s].size(); i++) write_action(s, rules.active_list[s][i]);
+    write_enable(s, active_mask(s));
+    configured[s] = 1;
+    note($sformatf("stage %0d set up with %0d rules in %0d cycles and %0d requests", s, rules.active_list[s].size(),
+                   cycle - begin_cycle, ring_requests - writes));
+  endtask
+
+  // a distinct rule of a stage that headers can hit
+  bit chosen_rule [STAGES][256];
+
+  function automatic int choose_rule(int s);
+    int r;
+    for (int tries = 0; tries < 200; tries++) begin
+      r = rules.active_list[s][random.range(0, rules.active_list[s].size() - 1)];
+      if (!chosen_rule[s][r] && rules.hittable(random, s, r)) begin
+        chosen_rule[s][r] = 1;
+        return r;
+      end
+    end
+    errors++;
+    $display("BENCH FAIL at cycle %0d: no rule of stage %0d can be hit", cycle, s);
+    return rules.active_list[s][0];
+  endfunction
+
+  // rules of a stage share one 64-rule piece, so that a field word differs from the next in one piece
+  int rule_window [STAGES];
+
+  task automatic make_rules(int s, int count, int ternary_percent, int reject_percent);
+    int r;
+    while (rules.active_list[s].size() < count) begin
+      r = rule_window[s] + random.range(0, 63);
+      if (r < RULES && !rules.active[s][r]) rules.make_rule(random, s, r, ternary_percent, reject_percent);
+    end
+  endtask
+
+  task automatic set_threshold(int s, int r, bit [31:0] value);
+    write_register(counter_address(2, s, r), 64'(value));
+  endtask
+
+  task automatic set_window(int length);
+    write_register({3'd0, 13'h1}, 64'(length));
+  endtask
+
+  // (re)installs a rule in the order that keeps lookups whole: enable off, words, action, clear, threshold, enable on
+  task automatic install_rule(int s, int r, bit [31:0] new_threshold);
+    bit [255:0] enable;
+    bit [255:0] word;
+    enable = model.enable[s];
+    enable[r] = 0;
+    write_enable(s, enable);
+    for (int f = 0; f < FIELDS; f++) begin
+      int values [$];
+      rules.field_values(s, f, values);
+      foreach (values[k]) begin
+        int v;
+        v = values[k];
+        word = model.field[s][f][v];
+        word[r] = rules.accepts(s, r, f, v);
+        if (word != model.field[s][f][v] || !model.field_known[s][f][v]) write_field_word(s, f, v, word);
+      end
+    end
+    write_action(s, r);
+    write_register(counter_address(3, s, r), '0);
+    if (new_threshold != ALL_ONES) set_threshold(s, r, new_threshold);
+    enable[r] = rules.active[s][r];
+    write_enable(s, enable);
+  endtask
+
+  // traffic control
+
+  task automatic traffic(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic drain();
+    int idle;
+    generate_mode = GENERATE_IDLE;
+    wait (plan.size() == 0);
+    idle = 0;
+    while (idle < 40) begin
+      @(negedge clk);
+      if (expected.size() == 0 && !hdr_valid) idle++;
+      else idle = 0;
+    end
+  endtask
+
+  task automatic default_traffic();
+    generate_mode = GENERATE_RANDOM;
+    valid_percent = 100;
+    hit_percent = 80;
+    length_min = 40;
+    length_max = 9600;
+    all_hit = 0;
+    distinct_banks = 0;
+    focus_percent = 0;
+    index_percent = 0;
+    for (int s = 0; s < STAGES; s++) begin
+      candidates[s].delete();
+      for (int r = 0; r < 256; r++) avoid[s][r] = 0;
+    end
+  endtask
+
+  // final exact read-back of counters, once traffic has drained
+  task automatic read_counters(int count);
+    int s;
+    int r;
+    int hot [$];
+    bit [63:0] data;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (model.history[e].size() > 1) hot.push_back(e);
+    end
+    hot.shuffle();
+    for (int i = 0; i < count && i < hot.size(); i++) begin
+      s = hot[i] / 256;
+      r = hot[i] % 256;
+      read_register(counter_address(0, s, r), data);
+      if (data != model.counter_word(s, r))
+        fail($sformatf("final counter stage %0d rule %0d: %016h, expected %016h", s, r, data, model.counter_word(s, r)));
+      if (i < count / 2) read_register(counter_address(1, s, r), data);
+    end
+  endtask
+
+  // resets
+
+  task automatic core_reset(real low_ns);
+    core_reset_fall = cycle;
+    core_reset_active = 1;
+    foreach (expected[i]) expected[i].optional = 1;
+    rst_n = 0;
+    #(low_ns);
+    rst_n = 1;
+    core_reset_rise = cycle;
+  endtask
+
+  // the design drops hdr_ready within a few cycles of the pin and holds it low through the walk
+  task automatic core_reset_checked(real low_ns);
+    longint fall;
+    longint rise;
+    longint ready_again;
+    fall = cycle;
+    core_reset(low_ns);
+    rise = cycle;
+    while (hdr_ready === 1'b1 && cycle < fall + 30) @(negedge clk);
+    if (hdr_ready === 1'b1) fail("hdr_ready never fell after the core reset");
+    else note($sformatf("hdr_ready low %0d cycles after the reset pin fell", cycle - fall));
+    while (hdr_ready !== 1'b1 && cycle < rise + 2000) begin
+      @(negedge clk);
+      if (act_valid === 1'b1 && cycle > fall + 30) fail("act_valid during the reset walk");
+    end
+    ready_again = cycle;
+    // the reset flushed every packet accepted before it
+    flushed_count += expected.size();
+    expected.delete();
+    model.core_reset(cycle);
+    for (int s = 0; s < STAGES; s++) configured[s] = 0;
+    core_reset_active = 0;
+    if (cycle >= rise + 2000) fail("hdr_ready never rose after the core reset");
+    else if (ready_again - rise < BANK_ENTRIES) fail($sformatf("hdr_ready rose %0d cycles after the reset, before a walk of %0d entries", ready_again - rise, BANK_ENTRIES));
+    else note($sformatf("core reset of %.1f ns: hdr_ready back %0d cycles after the pin rose", low_ns, ready_again - rise));
+  endtask
+
+  task automatic ring_reset(int low_ring_cycles);
+    ring_reset_fall = cycle;
+    ring_reset_active = 1;
+    ring_rst_n = 0;
+    repeat (low_ring_cycles) @(negedge ring_clk);
+    #(0.3 * ring_period_ns);
+    ring_rst_n = 1;
+    ring_reset_rise = cycle;
+    for (int i = 0; i < 256; i++) begin
+      if (tag_busy[i] && !tag_done[i] && tag_node[i] == 0) tag_abandoned[i] = 1;
+    end
+  endtask
+
+  always @(negedge ring_clk) begin
+    if (trace_ring) begin
+      if (master_valid) $display("ring %0d cycle %0d master %0d %04h", ring_cycle, cycle, master_sof, master_data);
+      if (chain && node1_valid) $display("ring %0d node1 %0d %04h", ring_cycle, node1_sof, node1_data);
+      if (ring_in_valid) $display("ring %0d dut in %0d %04h", ring_cycle, ring_in_sof, ring_in_data);
+      if (ring_out_valid) $display("ring %0d dut out %0d %04h", ring_cycle, ring_out_sof, ring_out_data);
+      if (chain && node3_valid) $display("ring %0d node3 %0d %04h", ring_cycle, node3_sof, node3_data);
+    end
+  end
+
+  // while the ring node is in reset its output stays low
+  always @(negedge ring_clk) begin
+    static int low_edges = 0;
+    if (ring_rst_n === 1'b0) low_edges++;
+    else low_edges = 0;
+    if (low_edges > 3 && ring_out_valid !== 1'b0) fail("ring_out_valid high while the ring node is in reset");
+  end
+
+  // tests
+
+  task automatic start_common();
+    rst_n = 0;
+    ring_rst_n = 0;
+    nodes_rst_n = 0;
+    hdr_valid = 0;
+    hdr_data = '0;
+    hdr_len = '0;
+    tick = 0;
+    scan_en = 0;
+    scan_in = '0;
+    master_valid = 0;
+    master_sof = 0;
+    master_data = '0;
+    repeat (20) @(negedge clk);
+    #(0.2 * period_ns);
+    rst_n = 1;
+    ring_rst_n = 1;
+    nodes_rst_n = 1;
+    @(negedge clk);
+    reset_done = 1;
+    model.core_reset(cycle);
+    core_reset_rise = cycle;
+    while (hdr_ready !== 1'b1) begin
+      @(negedge clk);
+      if (cycle > 3000) begin
+        fail("hdr_ready never rose after reset");
+        return;
+      end
+    end
+    note($sformatf("hdr_ready rose %0d cycles after reset", cycle - core_reset_rise));
+    if (cycle - core_reset_rise < BANK_ENTRIES) fail("hdr_ready rose before the reset walk could end");
+    ready_low_cycles = 0;
+    ready_low_streak = 0;
+    longest_ready_low = 0;
+    stall_events = 0;
+    rules.place_fields(random, 5);
+    for (int k = 0; k < STAGES; k++) rule_window[k] = 64 * random.range(0, (RULES - 1) / 64);
+    default_traffic();
+    generate_mode = GENERATE_IDLE;
+  endtask
+
+  task automatic finish_common();
+    drain();
+    read_counters(6);
+    drain();
+    repeat (20) @(negedge clk);
+    if (model.pending_reads.size() > 0) begin
+      model.flush_reads(cycle + 1000000);
+      while (model.read_errors.size() > 0) fail(model.read_errors.pop_front());
+    end
+    note($sformatf("packets %0d, acts %0d, updates %0d, burst actions %0d (required %0d), max header to action %0d, stall cycles %0d",
+                   accepted_count, act_count, model.updates_counted, model.burst_seen, model.burst_required, max_latency, ready_low_cycles));
+    if (model.crossing_samples > 0)
+      note($sformatf("crossing to burst action: %0d to %0d cycles from the hit leaving its partition (%0d crossings)",
+                     model.crossing_fastest, model.crossing_slowest, model.crossing_samples));
+    if (accepted_count != act_count + flushed_count)
+      fail($sformatf("%0d packets accepted, %0d acts and %0d flushed by resets", accepted_count, act_count, flushed_count));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // as many rules on every bank, so that random hits load the banks evenly
+  task automatic make_balanced_rules(int s, int per_bank, int ternary_percent, int reject_percent);
+    int r;
+    for (int residue = 0; residue < 8; residue++) begin
+      for (int k = 0; k < per_bank; k++) begin
+        do r = rule_window[s] + residue + 8 * random.range(0, 7); while (r >= RULES || rules.active[s][r]);
+        rules.make_rule(random, s, r, ternary_percent, reject_percent);
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    for (int s = 0; s < STAGES; s++) make_balanced_rules(s, 2, 10, 10);
+    for (int s = 0; s < STAGES; s++) setup_stage(s);
+    write_register({3'd0, 13'h0}, 64'(random.next()) & 64'hffff_ffff);
+    set_window(50);
+    ticks_on(4);
+    default_traffic();
+    all_hit = 1;
+    length_min = 64;
+    length_max = 9216;
+    traffic(200);
+    measure_start = cycle + 1;
+    measure_length = 4000;
+    traffic(4000 + HEADER_TO_ACTION + 20);
+    begin
+      real packets_per_cycle;
+      real updates_per_cycle;
+      packets_per_cycle = real'(measured_packets) / real'(measure_length);
+      updates_per_cycle = real'(measured_updates) / real'(measure_length);
+      $display("FIGURE packets_per_cycle %.4f", packets_per_cycle);
+      $display("FIGURE updates_per_cycle %.4f", updates_per_cycle);
+      if (packets_per_cycle < 0.999) fail($sformatf("packets per cycle %.4f, below 0.999", packets_per_cycle));
+      if (updates_per_cycle < 3.996) fail($sformatf("updates per cycle %.4f, below 3.996", updates_per_cycle));
+    end
+    drain();
+    ticks_off();
+    read_counters(10);
+  endtask
+
+  task automatic run_same_index();
+    int x;
+    for (int s = 1; s < STAGES; s++) rule_window[s] = rule_window[0];
+    x = rule_window[0] + random.range(0, 63);
+    if (x >= RULES) x = RULES - 1;
+    for (int s = 0; s < STAGES; s++) begin
+      rules.make_rule(random, s, x, 0, 0);
+      make_rules(s, 12, 0, 10);
+    end
+    for (int s = 0; s < STAGES; s++) setup_stage(s);
+    default_traffic();
+    all_hit = 1;
+    index_rule = x;
+    index_percent = 100;
+    length_min = 64;
+    length_max = 1518;
+    traffic(100);
+    measure_start = cycle + 1;
+    measure_length = 1500;
+    traffic(1500 + HEADER_TO_ACTION + 20);
+    begin
+      real packets_per_cycle;
+      packets_per_cycle = real'(measured_packets) / real'(measure_length);
+      note($sformatf("rule %0d hit in every stage: %.4f packets and %.4f updates per cycle", x,
+                     packets_per_cycle, real'(measured_updates) / real'(measure_length)));
+      if (packets_per_cycle < 0.999) fail($sformatf("one index in every stage: %.4f packets per cycle, below 0.999", packets_per_cycle));
+    end
+    index_percent = 30;
+    traffic(1000);
+    drain();
+    for (int s = 0; s < STAGES; s++) begin
+      bit [63:0] data;
+      read_register(counter_address(0, s, x), data);
+      if (data != model.counter_word(s, x)) fail($sformatf("stage %0d rule %0d counter %016h, expected %016h", s, x, data, model.counter_word(s, x)));
+    end
+  endtask
+
+  task automatic run_same_rule();
+    int s;
+    int r;
+    int neighbour;
+    s = 2;
+    make_rules(s, 16, 10, 20);
+    r = choose_rule(s);
+    neighbour = r ^ 8;
+    if (neighbour >= RULES) neighbour = r ^ 1;
+    if (!rules.active[s][neighbour]) rules.make_rule(random, s, neighbour, 0, 0);
+    setup_stage(s);
+    set_threshold(s, r, 150000);
+    default_traffic();
+    length_min = 64;
+    length_max = 4000;
+    for (int phase = 0; phase < 24; phase++) begin
+      focus_stage = s;
+      focus_rule = phase % 3 == 2 ? neighbour : r;
+      focus_percent = phase % 4 == 0 ? 100 : 70;
+      valid_percent = phase % 5 == 4 ? 60 : 100;
+      traffic(random.range(20, 120));
+      if (phase % 6 == 5) check_register(counter_address(0, s, r));
+    end
+    // a crossing in the middle of back-to-back hits gives the crossing latency to the cycle
+    focus_percent = 0;
+    avoid[s][neighbour] = 1;
+    traffic(30);
+    begin
+      window_t state;
+      state = model.get_window(s * 256 + neighbour, model.closes.size());
+      set_threshold(s, neighbour, 32'(state.low + 3500));
+    end
+    avoid[s][neighbour] = 0;
+    focus_rule = neighbour;
+    focus_percent = 100;
+    valid_percent = 100;
+    length_min = 1000;
+    length_max = 1000;
+    traffic(40);
+    drain();
+    begin
+      bit [63:0] data;
+      read_register(counter_address(0, s, r), data);
+      if (data != model.counter_word(s, r)) fail($sformatf("rule %0d counter %016h, expected %016h", r, data, model.counter_word(s, r)));
+      read_register(counter_address(1, s, r), data);
+      read_register(counter_address(0, s, neighbour), data);
+      if (data != model.counter_word(s, neighbour)) fail($sformatf("rule %0d counter %016h, expected %016h", neighbour, data, model.counter_word(s, neighbour)));
+    end
+    if (model.burst_seen == 0) fail("the rule never took its burst action");
+  endtask
+
+  task automatic run_bank_stall();
+    int bank;
+    int needed;
+    bank = random.range(0, 7);
+    for (int s = 0; s < STAGES; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        needed = rule_window[s] + ((bank - 2 * s + 16) % 8) + 8 * random.range(0, 7);
+        if (needed < RULES && !rules.active[s][needed]) rules.make_rule(random, s, needed, 0, 10);
+      end
+      make_rules(s, 8, 10, 10);
+    end
+    for (int s = 0; s < STAGES; s++) setup_stage(s);
+    default_traffic();
+    length_min = 64;
+    length_max = 1518;
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int s = 0; s < STAGES; s++) begin
+        candidates[s].delete();
+        if (phase % 2 == 0 && (phase != 2 || s < 2)) begin
+          for (int i = 0; i < rules.active_list[s].size(); i++)
+            if (bank_of(s, rules.active_list[s][i]) == bank) candidates[s].push_back(rules.active_list[s][i]);
+        end
+      end
+      all_hit = phase % 2 == 0;
+      hit_percent = 90;
+      fork
+        traffic(phase % 2 == 0 ? 300 : 150);
+        if (phase == 4) begin
+          int s;
+          s = random.range(0, STAGES - 1);
+          repeat (3) check_register(counter_address(0, s, candidates[s][0]));
+        end
+      join
+    end
+    drain();
+    if (stall_events == 0) fail("bank conflicts never raised a stall");
+    note($sformatf("%0d stalls, %0d cycles with hdr_ready low", stall_events, ready_low_cycles));
+    for (int s = 0; s < STAGES; s++) begin
+      for (int i = 0; i < rules.active_list[s].size(); i++) begin
+        if (bank_of(s, rules.active_list[s][i]) == bank) begin
+          bit [63:0] data;
+          read_register(counter_address(0, s, rules.active_list[s][i]), data);
+          if (data != model.counter_word(s, rules.active_list[s][i]))
+            fail($sformatf("stage %0d rule %0d counter %016h, expected %016h", s, rules.active_list[s][i], data, model.counter_word(s, rules.active_list[s][i])));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_install();
+    int s;
+    int x;
+    int y;
+    int z;
+    bit [63:0] data;
+    s = 0;
+    make_rules(s, 12, 10, 20);
+    x = choose_rule(s);
+    z = choose_rule(s);
+    setup_stage(s);
+    set_threshold(s, x, 20000);
+    default_traffic();
+    length_min = 500;
+    length_max = 3000;
+    focus_stage = s;
+    focus_rule = x;
+    focus_percent = 40;
+    traffic(600);
+    if (model.burst_seen == 0) fail("rule did not flip before its reinstall");
+
+    // reinstall the flipped rule under traffic, in the same window
+    focus_percent = 0;
+    rules.make_rule(random, s, x, 0, 20);
+    install_rule(s, x, 20000);
+    check_register(match_address(s, 'h800 + x));
+    check_register(match_address(s, 'h20 + x / 64));
+    read_register(counter_address(0, s, x), data);
+    read_register(counter_address(1, s, x), data);
+    focus_rule = x;
+    focus_percent = 30;
+    traffic(80);
+    check_register(counter_address(0, s, x));
+    traffic(400);
+
+    // a new rule and a rule clear while traffic runs
+    do y = rule_window[s] + random.range(0, 63); while (y >= RULES || rules.active[s][y]);
+    rules.make_rule(random, s, y, 10, 20);
+    install_rule(s, y, 5000);
+    focus_rule = y;
+    traffic(300);
+    rules.drop_rule(s, z);
+    begin
+      bit [255:0] enable;
+      enable = model.enable[s];
+      enable[z] = 0;
+      write_enable(s, enable);
+    end
+    write_register(counter_address(3, s, z), '0);
+    read_register(counter_address(0, s, z), data);
+    if (data != 0) fail($sformatf("cleared rule %0d reads %016h", z, data));
+    read_register(counter_address(1, s, z), data);
+    if (data != {1'b0, 32'hffff_ffff, 31'd0}) fail($sformatf("cleared rule %0d burst word %016h", z, data));
+    traffic(200);
+  endtask
+
+  task automatic run_read_race();
+    int s;
+    int r;
+    s = 3;
+    make_rules(s, 16, 10, 20);
+    r = choose_rule(s);
+    setup_stage(s);
+    set_threshold(s, r, 32'h7fff_fff0);
+    default_traffic();
+    length_min = 64;
+    length_max = 2000;
+    focus_stage = s;
+    focus_rule = r;
+    for (int i = 0; i < 30; i++) begin
+      focus_percent = (i % 3 == 0) ? 100 : 60;
+      valid_percent = (i % 4 == 3) ? 50 : 100;
+      check_register(counter_address(i % 5 == 4 ? 1 : 0, s, r));
+      if (i % 7 == 6) check_register(counter_address(0, s, (r + 8) % RULES));
+    end
+    avoid[s][r] = 1;
+    focus_percent = 0;
+    traffic(40);
+    check_register(counter_address(1, s, r));
+    check_register(counter_address(0, s, r));
+  endtask
+
+  // hits on one rule placed at chosen acceptance cycles, with the driver otherwise random
+  task automatic plan_hits(int s, int r, int count, int length, int spacing);
+    planned_t p;
+    int target [STAGES];
+    for (int k = 0; k < STAGES; k++) target[k] = configured[k] ? -1 : -2;
+    target[s] = r;
+    for (int i = 0; i < count; i++) begin
+      p.valid = 1;
+      p.length = 14'(length);
+      if (!header_for_targets(target, p.header)) fail($sformatf("no header hits stage %0d rule %0d", s, r));
+      plan.push_back(p);
+      for (int k = 1; k < spacing; k++) begin
+        p.valid = 0;
+        plan.push_back(p);
+      end
+    end
+  endtask
+
+  task automatic wait_for_cycle(longint target_cycle);
+    while (cycle < target_cycle) @(negedge clk);
+  endtask
+
+  // the edge of the next close at least margin cycles ahead, with ticks running at a fixed period
+  task automatic next_close(int margin, output longint close_at);
+    while (model.closes.size() == 0) @(negedge clk);
+    close_at = model.closes[$];
+    while (close_at < cycle + margin) close_at += longint'(model.window_length) * tick_period;
+  endtask
+
+  task automatic run_burst();
+    int s;
+    int a;
+    int b;
+    int c;
+    int d;
+    longint close_at;
+    s = 1;
+    make_rules(s, 16, 10, 20);
+    a = choose_rule(s);
+    b = choose_rule(s);
+    c = choose_rule(s);
+    d = choose_rule(s);
+    setup_stage(s);
+    set_threshold(s, a, 3000);
+    set_threshold(s, b, 9000);
+    set_threshold(s, d, 1000);
+    set_window(400);
+    default_traffic();
+    length_min = 64;
+    length_max = 1500;
+    hit_percent = 70;
+    avoid[s][c] = 1;
+    avoid[s][d] = 1;
+    ticks_on(2);
+
+    // crossings inside windows, and flips in flight across closes
+    for (int w = 0; w < 5; w++) begin
+      int lead;
+      next_close(60, close_at);
+      lead = w % 4 == 0 ? 44 : (w % 4 == 1 ? 30 : (w % 4 == 2 ? 22 : 16));
+      wait_for_cycle(close_at - lead);
+      plan_hits(s, d, 3, 400, 1);
+      plan_hits(s, d, 12, 16, 1);
+      plan_hits(s, d, 8, 16, 4);
+      wait_for_cycle(close_at + 80);
+    end
+
+    // threshold lowered below the bytes already counted in this window
+    next_close(0, close_at);
+    wait_for_cycle(close_at + 30);
+    avoid[s][c] = 0;
+    focus_stage = s;
+    focus_rule = c;
+    focus_percent = 50;
+    traffic(100);
+    avoid[s][c] = 1;
+    focus_percent = 0;
+    traffic(20);
+    set_threshold(s, c, 2000);
+    check_register(counter_address(1, s, c));
+    avoid[s][c] = 0;
+    focus_percent = 30;
+    traffic(150);
+    if (model.burst_required == 0) fail("no packet was required to carry a burst action");
+
+    // old-window state: after a close, an entry not yet hit reads as empty
+    focus_percent = 0;
+    avoid[s][a] = 1;
+    avoid[s][c] = 1;
+    next_close(0, close_at);
+    wait_for_cycle(close_at + 60);
+    check_register(counter_address(1, s, a));
+    check_register(counter_address(1, s, c));
+    avoid[s][a] = 0;
+    avoid[s][c] = 0;
+    focus_rule = a;
+    focus_percent = 40;
+    traffic(300);
+    ticks_off();
+  endtask
+
+  task automatic run_idle_windows();
+    int s;
+    int x;
+    bit [63:0] data;
+    s = 0;
+    make_rules(s, 12, 10, 20);
+    x = choose_rule(s);
+    setup_stage(s);
+    set_threshold(s, x, 1000);
+    set_window(4000);
+    default_traffic();
+    length_min = 64;
+    length_max = 1500;
+    avoid[s][x] = 1;
+    valid_percent = 60;
+    plan_hits(s, x, 9, 100, 3);
+    traffic(100);
+    read_register(counter_address(1, s, x), data);
+    if (data[30:0] != 900 || data[63]) fail($sformatf("burst word %016h before the idle windows, expected 900 bytes", data));
+
+    // many more windows than any epoch field could count
+    set_window(1);
+    ticks_on(1);
+    traffic(700);
+    ticks_off();
+    set_window(4000);
+    read_register(counter_address(1, s, x), data);
+    if (data[30:0] != 0 || data[63]) fail($sformatf("burst word %016h after the idle windows, expected empty", data));
+    plan_hits(s, x, 2, 100, 3);
+    traffic(60);
+    read_register(counter_address(1, s, x), data);
+    if (data[30:0] != 200 || data[63]) fail($sformatf("burst word %016h after two hits, expected 200 bytes and no flip", data));
+    plan_hits(s, x, 10, 100, 2);
+    traffic(80);
+    read_register(counter_address(1, s, x), data);
+    if (data[30:0] != 1200 || !data[63]) fail($sformatf("burst word %016h, expected 1200 bytes and a flip", data));
+    plan_hits(s, x, 6, 100, 1);
+    traffic(60);
+
+    // short windows with every rule hit and flipping, so that flips and closes fill the flip queues
+    for (int i = 0; i < rules.active_list[s].size(); i++) set_threshold(s, rules.active_list[s][i], 32'(random.range(0, 300)));
+    avoid[s][x] = 0;
+    valid_percent = 100;
+    hit_percent = 100;
+    set_window(3);
+    // the flip queues back up here, so updates can land windows later than the model's usual band
+    congested_until = cycle + 1000000;
+    ticks_on(1);
+    traffic(600);
+    ticks_off();
+  endtask
+
+  task automatic run_core_reset();
+    int s;
+    int x;
+    int tag;
+    bit got;
+    bit [63:0] data;
+    bit [1:0] status;
+    ring_frame frame;
+    s = 2;
+    make_rules(s, 12, 10, 20);
+    x = choose_rule(s);
+    setup_stage(s);
+    set_threshold(s, x, 500);
+    default_traffic();
+    length_min = 64;
+    length_max = 1500;
+    focus_stage = s;
+    focus_rule = x;
+    focus_percent = 30;
+    traffic(400);
+
+    // reset with a counter read pending
+    while (dut_busy) @(negedge clk);
+    dut_busy = 1;
+    tag = allocate_tag();
+    tag_node[tag] = 0;
+    frame = request_frame(0, counter_address(0, s, x), '0, dut_hops(), tag);
+    frame.gap = 1;
+    tx_queue.push_back(frame);
+    @(tx_started);
+    repeat (6) @(negedge ring_clk);
+    #(0.3 * period_ns);
+    core_reset_checked(10.3 * period_ns);
+    wait_tag(tag, 3000, got);
+    if (!got) fail("request pending across the core reset got no response");
+    else if (tag_status[tag] != 2'd1 || tag_data[tag] != 0)
+      fail($sformatf("request pending across the core reset answered status %0d data %016h, expected status 1", tag_status[tag], tag_data[tag]));
+    tag_busy[tag] = 0;
+    dut_busy = 0;
+
+    // access in the first cycle after: registers read as reset, counters as walked
+    dut_access(0, {3'd0, 13'h0}, '0, status, data);
+    if (status == 0 && data != 0) fail($sformatf("default action %016h after reset", data));
+    dut_access(0, counter_address(1, s, x), '0, status, data);
+    if (status == 0 && data != {1'b0, 32'hffff_ffff, 31'd0}) fail($sformatf("burst word %016h after reset", data));
+    traffic(100);
+
+    // field and action words survive; profiles and enables come back
+    for (int f = 0; f < FIELDS; f++) write_register(match_address(s, 'h10 + f), 64'(rules.offset[s][f]));
+    write_enable(s, active_mask(s));
+    configured[s] = 1;
+    traffic(600);
+
+    // core reset while a response is on the ring: the ring domain sends it whole
+    begin
+      bit [63:0] profile_value;
+      profile_value = 64'(model.profile[s][3]);
+      while (dut_busy) @(negedge clk);
+      dut_busy = 1;
+      tag = allocate_tag();
+      tag_node[tag] = 0;
+      frame = request_frame(0, match_address(s, 'h13), '0, dut_hops(), tag);
+      frame.gap = 1;
+      tx_queue.push_back(frame);
+      while (!(ring_out_valid === 1'b1 && ring_out_sof === 1'b1)) @(negedge ring_clk);
+      #(0.1 * period_ns);
+      core_reset_checked(8.3 * period_ns);
+      wait_tag(tag, 3000, got);
+      if (!got) fail("response under way at a core reset was lost");
+      else if (tag_status[tag] != 0 || tag_data[tag] != profile_value)
+        fail($sformatf("response under way at a core reset arrived as status %0d data %016h, expected status 0 data %016h",
+                       tag_status[tag], tag_data[tag], profile_value));
+      tag_busy[tag] = 0;
+      dut_busy = 0;
+    end
+    for (int f = 0; f < FIELDS; f++) write_register(match_address(s, 'h10 + f), 64'(rules.offset[s][f]));
+    write_enable(s, active_mask(s));
+    configured[s] = 1;
+    traffic(200);
+
+    // short pulse on the pin, one clock long
+    @(negedge clk);
+    core_reset_checked(period_ns);
+    for (int f = 0; f < FIELDS; f++) write_register(match_address(s, 'h10 + f), 64'(rules.offset[s][f]));
+    write_enable(s, active_mask(s));
+    configured[s] = 1;
+    set_threshold(s, x, 800);
+    traffic(500);
+  endtask
+
+  task automatic run_ring_reset();
+    int s;
+    int x;
+    int tag;
+    bit [63:0] data;
+    bit [1:0] status;
+    ring_frame frame;
+    longint acts_before;
+    s = 1;
+    make_rules(s, 12, 10, 20);
+    x = choose_rule(s);
+    setup_stage(s);
+    write_register({3'd0, 13'h0}, 64'h1234_5678);
+    write_register(match_address(s, 0), 64'h0123_4567_89ab_cdef);
+    default_traffic();
+    focus_stage = s;
+    focus_rule = x;
+    focus_percent = 40;
+    traffic(200);
+
+    // ring reset with a counter read pending
+    tag = allocate_tag();
+    tag_node[tag] = 0;
+    frame = request_frame(0, counter_address(0, s, x), '0, dut_hops(), tag);
+    frame.gap = 1;
+    tx_queue.push_back(frame);
+    @(tx_started);
+    repeat (3) @(negedge ring_clk);
+    #(0.2 * ring_period_ns);
+    acts_before = act_count;
+    ring_reset(6);
+    tag_busy[tag] = 0;
+    // access in the first ring cycle after the two-flop synchronizer lets the node out of reset
+    repeat (2) @(negedge ring_clk);
+    dut_access(0, counter_address(0, s, x), '0, status, data);
+    if (status != 0) fail($sformatf("read after the ring reset answered status %0d", status));
+    if (act_count - acts_before < 20) fail("packet traffic stopped during the ring reset");
+    traffic(300);
+
+    // a frame cut by the reset is dropped whole
+    tx_hold = 1;
+    frame = request_frame(1, match_address(s, 0), 64'hdead_beef, dut_hops(), 255);
+    frame.tag = -1;
+    tx_queue.push_back(frame);
+    @(negedge ring_clk);
+    fork
+      ring_reset(4);
+      begin
+        repeat (1) @(negedge ring_clk);
+        tx_hold = 0;
+      end
+    join
+    ring_reset_active = 0;
+    repeat (40) @(negedge ring_clk);
+    check_register(match_address(s, 0));
+    check_register({3'd0, 13'h0});
+    traffic(200);
+    ring_reset_active = 0;
+    if (longest_ready_low > 2) fail($sformatf("hdr_ready low for %0d cycles in a row though only the ring was reset", longest_ready_low));
+  endtask
+
+  // frames seen entering and leaving the design's node, for the forwarding latency
+  bit [16:0] enter_flits [$];
+  longint enter_first;
+  bit enter_active;
+  bit [16:0] leave_flits [$];
+  longint leave_first;
+  bit leave_active;
+  bit [16:0] passing_flits [$][$];
+  longint passing_first [$];
+  int forward_min;
+  int forward_max;
+  int forwarded;
+
+  function automatic bit is_own_response(bit [16:0] first);
+    return first[11:10] == 2'd2 && tag_busy[first[7:0]] && tag_node[first[7:0]] == 0;
+  endfunction
+
+  function automatic void entered(bit [16:0] flits [$], longint first);
+    bit [16:0] copy [$];
+    if (flits[0][11:10] <= 2'd1 && flits[0][15:12] == 0) return;
+    copy = flits;
+    if (copy[0][11:10] <= 2'd1) copy[0][15:12] = copy[0][15:12] - 4'd1;
+    passing_flits.push_back(copy);
+    passing_first.push_back(first);
+  endfunction
+
+  task automatic left(bit [16:0] flits [$], longint first);
+    int latency;
+    if (is_own_response(flits[0])) return;
+    if (passing_flits.size() == 0) begin
+      fail($sformatf("the node sent a frame starting %04h that nobody sent it", flits[0][15:0]));
+      return;
+    end
+    if (flits != passing_flits[0]) fail($sformatf("forwarded frame starting %04h differs from the one that entered (%04h)", flits[0][15:0], passing_flits[0][0][15:0]));
+    latency = int'(first - passing_first[0]);
+    if (latency < forward_min) forward_min = latency;
+    if (latency > forward_max) forward_max = latency;
+    if (latency < 1 || latency > 7) fail($sformatf("forwarding latency %0d ring cycles, outside 1 to 7", latency));
+    forwarded++;
+    void'(passing_flits.pop_front());
+    void'(passing_first.pop_front());
+  endtask
+
+  always @(negedge ring_clk) begin
+    if (chain && reset_done && ring_rst_n) begin
+      if (ring_in_valid && (ring_in_sof || !enter_active)) begin
+        if (enter_active) entered(enter_flits, enter_first);
+        enter_flits.delete();
+        enter_active = ring_in_sof;
+        enter_first = ring_cycle;
+        if (ring_in_sof) enter_flits.push_back({ring_in_sof, ring_in_data});
+      end else if (ring_in_valid) begin
+        enter_flits.push_back({1'b0, ring_in_data});
+      end else if (enter_active) begin
+        entered(enter_flits, enter_first);
+        enter_active = 0;
+      end
+      if (ring_out_valid && (ring_out_sof || !leave_active)) begin
+        if (leave_active) left(leave_flits, leave_first);
+        leave_flits.delete();
+        leave_active = ring_out_sof;
+        leave_first = ring_cycle;
+        if (ring_out_sof) leave_flits.push_back({ring_out_sof, ring_out_data});
+      end else if (ring_out_valid) begin
+        leave_flits.push_back({1'b0, ring_out_data});
+      end else if (leave_active) begin
+        left(leave_flits, leave_first);
+        leave_active = 0;
+      end
+    end
+  end
+
+  task automatic neighbour_access(int node, bit write, bit [3:0] register, bit [63:0] data, int gap);
+    int tag;
+    int hops;
+    bit got;
+    ring_frame frame;
+    hops = node == 3 ? 3 : node - 1;
+    tag = allocate_tag();
+    tag_node[tag] = node;
+    frame = request_frame(write, {12'h000, register}, data, hops, tag);
+    frame.gap = gap;
+    tx_queue.push_back(frame);
+    wait_tag(tag, 4000, got);
+    if (!got) fail($sformatf("node %0d gave no response", node));
+    else if (tag_status[tag] != 0) fail($sformatf("node %0d answered status %0d", node, tag_status[tag]));
+    tag_busy[tag] = 0;
+  endtask
+
+  // a request sent while the node has one outstanding is discarded: never answered, never made
+  task automatic discarded_request(int stage);
+    int tag;
+    int spare;
+    bit got;
+    ring_frame frame;
+    while (dut_busy) @(negedge clk);
+    dut_busy = 1;
+    tag = allocate_tag();
+    tag_node[tag] = 0;
+    frame = request_frame(0, {3'd0, 13'h1}, '0, dut_hops(), tag);
+    frame.gap = 0;
+    model.request_sent(0, {3'd0, 13'h1}, '0, cycle);
+    tx_queue.push_back(frame);
+    spare = allocate_tag();
+    tag_node[spare] = 0;
+    frame = request_frame(1, match_address(stage, 2), 64'hfeed_0000_0000_0000 | 64'(spare), dut_hops(), spare);
+    frame.gap = 1;
+    tx_queue.push_back(frame);
+    wait_tag(tag, 4000, got);
+    if (!got) begin
+      fail("no response to the request ahead of a discarded one");
+    end else begin
+      string text;
+      text = model.read_done({3'd0, 13'h1}, tag_status[tag], tag_data[tag], tag_start[tag], tag_finish[tag]);
+      if (text != "") fail(text);
+    end
+    repeat (200) @(negedge clk);
+    tag_busy[tag] = 0;
+    tag_abandoned[spare] = 1;
+    dut_busy = 0;
+    check_register(match_address(stage, 2));
+  endtask
+
+  task automatic run_ring_chain();
+    int sent_far;
+    int sent_unknown;
+    int s;
+    chain = 1;
+    s = 3;
+    default_traffic();
+    valid_percent = 50;
+    generate_mode = GENERATE_RANDOM;
+    sent_far = 0;
+    sent_unknown = 0;
+    fork
+      // the design's own accesses, one at a time
+      begin
+        for (int i = 0; i < 64; i++) begin
+          int stage;
+          stage = random.range(0, STAGES - 1);
+          if (i % 8 == 7) discarded_request(stage);
+          case (i % 16)
+            0: write_register({3'd0, 13'h0}, 64'(random.next()) & 64'hffff_ffff);
+            1: check_register({3'd0, 13'h0});
+            2: begin
+              write_register(match_address(stage, 'h10 + random.range(0, FIELDS - 1)), 64'(random.range(0, 62)));
+              check_register(match_address(stage, 'h10 + random.range(0, FIELDS - 1)));
+            end
+            3: begin
+              write_register(match_address(stage, i % 4), random.next());
+              check_register(match_address(stage, i % 4));
+            end
+            4: check_register(counter_address(0, stage, random.range(0, RULES - 1)));
+            5: check_register({3'(6 + i % 2), 13'(random.next())});
+            6: check_register(match_address(stage, 'h400 + random.range(0, 64 * FIELDS - 1)));
+            7: write_register(counter_address(4 + i % 4, stage, random.range(0, RULES - 1)), 64'h1);
+            8: begin
+              write_register(match_address(stage, 'h20 + i % 4), '0);
+              check_register(match_address(stage, 'h20 + random.range(0, 3)));
+            end
+            9: check_register(counter_address(1, stage, random.range(0, RULES - 1)));
+            10: begin
+              write_register(match_address(stage, 'h800 + random.range(0, RULES - 1)), random.next());
+              check_register(match_address(stage, 'h800 + random.range(0, RULES - 1)));
+            end
+            11: begin
+              write_register({3'd0, 13'h1}, '0);
+              check_register({3'd0, 13'h1});
+            end
+            12: check_register(counter_address(2 + i % 2, stage, random.range(0, RULES - 1)));
+            13: write_register(counter_address(i % 2, stage, random.range(0, RULES - 1)), random.next());
+            14: check_register(match_address(stage, 'h24 + random.range(0, 'h3db)));
+            15: begin
+              write_register({3'd0, 13'(2 + random.range(0, 8000))}, random.next());
+              check_register({3'd0, 13'(2 + random.range(0, 8000))});
+            end
+          endcase
+        end
+      end
+      // passing requests and responses of the other nodes, back to back or nearly
+      begin
+        for (int i = 0; i < 40; i++) begin
+          fork
+            neighbour_access(1, i % 2, 4'(i), 64'(random.next()), random.range(0, 2));
+            neighbour_access(2, i % 3 == 0, 4'(i), 64'(random.next()), random.range(0, 2));
+            neighbour_access(3, i % 2, 4'(i), 64'(random.next()), random.range(0, 3));
+          join
+          if (i % 4 == 0) begin
+            ring_frame frame;
+            frame = request_frame(1, 16'h0000, 64'(random.next()), 6 + random.range(0, 8), 0);
+            frame.tag = -1;
+            frame.gap = 0;
+            tx_queue.push_back(frame);
+            sent_far++;
+          end
+          if (i % 5 == 0) begin
+            ring_frame frame;
+            frame = new();
+            frame.tag = -1;
+            frame.gap = random.range(0, 2);
+            frame.flits.push_back({1'b1, 4'(random.next()), 2'b11, 10'(random.next())});
+            for (int k = 0; k < random.range(0, 5); k++) frame.flits.push_back({1'b0, 16'(random.next())});
+            tx_queue.push_back(frame);
+            sent_unknown++;
+          end
+          repeat (random.range(0, 30)) @(negedge ring_clk);
+        end
+      end
+    join
+    repeat (100) @(negedge ring_clk);
+    if (returned.size() != sent_far + sent_unknown)
+      fail($sformatf("%0d frames came back around the ring, expected %0d", returned.size(), sent_far + sent_unknown));
+    foreach (returned[i]) begin
+      if (returned[i].flits[0][11:10] <= 2'd1 && returned[i].flits[0][15:12] < 2)
+        fail($sformatf("request came back with hops %0d, expected 2 or more", returned[i].flits[0][15:12]));
+    end
+    if (passing_flits.size() != 0) fail($sformatf("%0d frames entered the node and never left", passing_flits.size()));
+    note($sformatf("%0d frames forwarded by the design's node, latency %0d to %0d ring cycles", forwarded, forward_min, forward_max));
+    if (forwarded < 50) fail("too few frames passed the design's node");
+  endtask
+
+  // run
+
+  task automatic conclude();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    wait (period_ns > 0.0);
+    while (cycle < watchdog_cycles || watchdog_cycles == 0) #(1000.0 * period_ns);
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    conclude();
+  end
+
+  initial begin
+    string text;
+    errors = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    reset_done = 0;
+    core_reset_active = 0;
+    ring_reset_active = 0;
+    core_reset_fall = -1000000;
+    ring_reset_fall = -1000000;
+    last_ready_low = -1000000;
+    congested_until = 0;
+    packet_seq = 0;
+    accepted_count = 0;
+    flushed_count = 0;
+    act_count = 0;
+    max_latency = 0;
+    measure_start = 64'sh3fff_ffff_ffff;
+    measure_length = 0;
+    measured_packets = 0;
+    measured_updates = 0;
+    tick_mode = 0;
+    tick_period = 1;
+    tx_frame = null;
+    tx_busy = 0;
+    tx_gap = 0;
+    tx_hold = 0;
+    next_tag = 0;
+    ring_requests = 0;
+    dut_busy = 0;
+    rx_active = 0;
+    stray_flits = 0;
+    enter_active = 0;
+    leave_active = 0;
+    forward_min = 1000;
+    forward_max = 0;
+    forwarded = 0;
+    chain = 0;
+    ready_seen = 0;
+    for (int i = 0; i < 256; i++) begin
+      tag_busy[i] = 0;
+      tag_done[i] = 0;
+      tag_abandoned[i] = 0;
+      tag_node[i] = 0;
+    end
+    for (int s = 0; s < STAGES; s++) begin
+      configured[s] = 0;
+      for (int r = 0; r < 256; r++) chosen_rule[s][r] = 0;
+    end
+    rst_n = 0;
+    ring_rst_n = 0;
+    nodes_rst_n = 0;
+    hdr_valid = 0;
+    tick = 0;
+    scan_en = 0;
+    scan_in = '0;
+    master_valid = 0;
+    master_sof = 0;
+    master_data = '0;
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    period_ns = 1.0;
+    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+    ring_period_ns = 4.0 * period_ns;
+    if ($value$plusargs("ring_ns=%s", text)) ring_period_ns = text.atoreal();
+    seed = 1;
+    foreach (test[i]) seed = seed * 131 + longint'(test[i]);
+    if ($value$plusargs("seed=%d", seed)) ;
+    watchdog_cycles = 300000;
+    trace_ring = $test$plusargs("trace_ring");
+    trace_from = 0;
+    trace_to = -1;
+    if ($value$plusargs("trace_from=%d", trace_from)) trace_to = trace_from + 400;
+    if ($value$plusargs("trace_to=%d", trace_to)) ;
+    model = new();
+    rules = new();
+    random = new(64'(seed));
+    $display("test %s, seed %0d, clk %.3f ns, ring_clk %.3f ns", test, seed, period_ns, ring_period_ns);
+
+    start_common();
+    case (test)
+      "workload": run_workload();
+      "same_index": run_same_index();
+      "same_rule": run_same_rule();
+      "bank_stall": run_bank_stall();
+      "install": run_install();
+      "read_race": run_read_race();
+      "burst": run_burst();
+      "idle_windows": run_idle_windows();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring_chain": run_ring_chain();
+      default: fail({"unknown test ", test});
+    endcase
+    finish_common();
+    conclude();
+  end
+
+endmodule
