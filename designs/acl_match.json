@@ -50,7 +50,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_chain"
-    ]
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 25
   },
   "spec": "doc/interface.rst",
   "model": "tb/acl_model.sv",

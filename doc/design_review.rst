@@ -105,7 +105,7 @@ their record under ``runs/``. A run that does not exist yet is marked planned.
        action, the crossing latency was 13 cycles against 12.
      - serious
      - An empty bank queue passes straight to issue, the flag is set from the
-       flip pins and read beside the action SRAM. The latency is 10 cycles with
+       flip pins and read beside the action SRAM. The latency is 11 cycles with
        the result feedthrough of SR-4.
      - ``crossing_latency`` in ``burst``
    * - DR-12

@@ -303,8 +303,8 @@ following table gives the timing of traffic around a crossing and a close.
      - Its updates are made in cycle *a* + 11 and fall in the window of that
        cycle.
    * - an update of the header accepted at edge *a* sends a flip
-     - Headers accepted at edge *a* + 6 or later take the burst action until
-       the flag is cleared. This is 10 cycles from the hit leaving its
+     - Headers accepted at edge *a* + 7 or later take the burst action until
+       the flag is cleared. This is 11 cycles from the hit leaving its
        partition to ``act_*``.
    * - the tick sampled at edge *t* closes a window
      - Updates made in cycle *t* + 1 or later fall in the new window. Headers
@@ -614,7 +614,7 @@ partition drives ``upd_*`` for it in cycle *h* + 7 and ``res_*`` in cycle *h* +
 
 A message on ``flip_*`` in cycle *m* is applied at edge *m* + 1. A slot
 presented in cycle *h* reads its winner's burst flag at edge *h* + 7, so it sees
-every message up to cycle *h* + 6. The partition keeps one epoch bit, which is 0
+every message up to cycle *h* + 5. The partition keeps one epoch bit, which is 0
 after reset.
 
 .. list-table:: Flip messages

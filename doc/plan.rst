@@ -197,12 +197,15 @@ straight to issue.
    * - U5
      - flip output register of the stage
    * - U6
-     - burst flag in the match partition, set from the flip pins, and read at
-       cycle 8 by the header six cycles behind the crossing one
-   * - U7 to U10
+     - burst flag register in the match partition, loaded from the flip pins
+   * - U7
+     - winner's flag beside the action SRAM (cycle 8) of the header seven
+       cycles behind the crossing one
+   * - U8 to U11
      - that header's ``res_*``, feedthrough or delay, merge and ``act_*``
 
-The crossing latency is 10 cycles against the limit of 12. No top-level register
+The crossing latency is 11 cycles against the limit of 12. The testbench
+measures 11 cycles for back-to-back hits on the crossing rule. No top-level register
 stands between the partitions on this path, because the update and flip pins of
 every match partition face the counter across one channel.
 
