@@ -184,11 +184,16 @@ The partitions' ports on ``clk`` at 1000 ps.
      - 650
      - 320
      - hub
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, out
+   * - ``scan_en``
+     - in
      - 400
      - 570
-     - top scan ports, 40% of the period
+     - top scan port, 40% of the period
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 600
+     - 370
+     - top scan ports, 40% of the period, and the top's wire
 
 .. list-table:: ``acl_counter`` (ps)
    :header-rows: 1
@@ -249,11 +254,16 @@ The partitions' ports on ``clk`` at 1000 ps.
      - 650
      - 320
      - hub
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, out
+   * - ``scan_en``
+     - in
      - 400
      - 570
-     - top scan ports, 40% of the period
+     - top scan port, 40% of the period
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 600
+     - 370
+     - top scan ports, 40% of the period, and the top's wire
 
 ``rst_n`` of a partition fans out to several thousand registers, so the
 partition keeps 620 ps for its buffer tree. Its reset register in the top is
