@@ -1,23 +1,40 @@
 source [file dirname [info script]]/../lib/kit.tcl
-source [file dirname [info script]]/setup.tcl
-load_stage
+source $flow_dir/lib/clock.tcl
+source $flow_dir/acl_counter/setup.tcl
+load_stage_corners {slow fast}
 read_constraints
 
-# clock wires on M5, which has a third of the platform's estimate of resistance
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40
-set_propagated_clock [all_clocks]
+# SRAM clock pins wait off the net while the register tree is built
+set clock_net [clock_port_net clk]
+set sram_clock_pins [detach_macro_clocks $clock_net]
+
+# register tree, clock wires estimated on M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 repair_clock_nets
-
+read_constraints_propagated
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+report_clock_latency
+
+# SRAMs clocked ahead of the registers, each from the level of the tree that keeps hold at its inputs
+set sram_leaves [build_macro_clock_leaves $sram_clock_pins $sram_leaf_buffer]
+choose_macro_clock_levels $sram_leaves $clock_net fast $sram_hold_target $sram_branch_buffer \
+  $sram_top_level
+report_macro_clock_lead {slow fast}
+
+# port delays from the built tree, then setup and hold at both corners
+read_constraints_propagated
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-check_placement
+check_placement -verbose
 estimate_parasitics -placement
-report_clock_skew
-report_stage_figures
-report_worst_slack -min
 
+report_clock_latency
+report_clock_skew
+report_macro_clock_lead {slow fast}
+report_corner_timing {slow fast}
+report_design_area
+report_cell_count
 save_stage

@@ -9,7 +9,9 @@ set flow_max_layer M6
 set core_utilization 0.54
 set die_aspect 0.5
 set core_margin 1.08
-set macro_halo 1.5
+# The register files' 210 signal pins stand 0.144 um apart on one edge; with rows 1.5 um from it the
+# router left some 700 shorts and spacing faults at the pins of the busiest banks.
+set macro_halo 3.0
 set macro_gap 0.96
 set bank_gap 14.0
 set centre_min 40.0
@@ -28,3 +30,30 @@ set scan_first_stage_pattern {*meta*}
 set pdn_m5_pitch 2.16
 set pdn_m6_pitch 4.32
 set pdn_m6_width 0.288
+
+# Clock tree: with the libraries' own slew aim the 14,000 registers and 448 clock gates took eight
+# levels of buffers, about 400 ps at the slow corner. Leaves of up to 32 sinks at 60 ps of slew
+# (some 40 ps at the typical corner) take two levels less.
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_cluster_size 32
+set clock_cluster_diameter 50
+set clock_max_slew 60
+# SRAM leaves hang on the tree through one branch buffer a tap, which keeps the long wires to the
+# banks at the ends off the tree's upper nets
+set sram_branch_buffer BUFx12_ASAP7_75t_R
+set sram_leaf_buffer BUFx8_ASAP7_75t_R
+set sram_top_level 1
+
+# hold spare at the fast corner, at the SRAM inputs from the clock lead alone, elsewhere by repair
+set sram_hold_target 10.0
+set hold_margin 10.0
+
+# global route
+set route_adjustment 0.25
+
+# fill cells of every threshold voltage and no decaps, which after routing can break spacing to the wires
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -27,3 +27,27 @@ set scan_first_stage_pattern {*meta*}
 set pdn_m5_pitch 2.16
 set pdn_m6_pitch 4.32
 set pdn_m6_width 0.288
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+# SRAM leaves hang straight on the tree, which is shallow here
+set sram_branch_buffer {}
+set sram_leaf_buffer BUFx8_ASAP7_75t_R
+# the SRAMs take no tap above level 2, whose load would delay every register past the budget
+set sram_top_level 2
+
+# hold spare at the fast corner, at the SRAM inputs from the clock lead alone, elsewhere by repair
+set sram_hold_target 10.0
+set hold_margin 10.0
+
+# global route
+set route_adjustment 0.25
+
+# fill cells of every threshold voltage and no decaps, which after routing can break spacing to the wires
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -3,7 +3,8 @@ source $flow_dir/$::env(LEVEL)/setup.tcl
 load_stage
 set timed [read_constraints]
 
-# slew, load and fanout first, scan enable included, then setup with ideal clocks
+# a buffer at every port, then slew, load and fanout, scan enable included, then setup with ideal clocks
+buffer_ports
 estimate_parasitics -placement
 repair_design
 if {$timed} {

@@ -89,8 +89,44 @@ proc place_block {inst x y orient} {
     set y [snap_down $y 0.048]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+
+  # Site steps move the pins across the M3 and M5 tracks. Take them inward until an M3 track runs
+  # through the pins and, where the pins are narrow enough, the M5 tracks pass 9 nm clear of them:
+  # register file pins 0.144 um apart that an M5 track touched left hundreds of shorts.
+  set step [expr {[microns [$core xMin]] + [microns [$core xMax]] > 2 * $x + [microns [$master getWidth]] ? 0.054 : -0.054}]
+  for {set tries 0} {$tries < 16 && ![pins_on_tracks $inst]} {incr tries} {
+    set x [expr {$x + $step}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  }
   $inst setPlacementStatus FIRM
   puts [format "macro %-48s %-20s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+# first vertical track of a layer at or right of a position, in dbu
+proc next_track {layer position} {
+  set grid [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+  set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  set first [lindex $grid 0]
+  return [list [expr {$first + int(ceil(double($position - $first) / $pitch)) * $pitch}] $pitch]
+}
+
+proc pins_on_tracks {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lassign [next_track M3 [expr {[$box xMin] + [dbu 0.006]}]] m3 pitch
+    if {$m3 > [$box xMax] - [dbu 0.006]} {
+      return 0
+    }
+    set low [expr {[$box xMin] - [dbu 0.009]}]
+    set high [expr {[$box xMax] + [dbu 0.009]}]
+    lassign [next_track M5 $low] m5 pitch
+    return [expr {$high - $low >= $pitch || $m5 > $high}]
+  }
+  return 1
 }
 
 # block ports of one bus or name, in bit order

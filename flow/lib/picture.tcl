@@ -9,6 +9,11 @@ foreach vt {R L SL} {
 foreach macro $flow_macros {
   read_lef $kit_dir/lef/$macro.lef
 }
+if {[info exists flow_block_lefs]} {
+  foreach lef $flow_block_lefs {
+    read_lef $lef
+  }
+}
 read_def $::env(STAGE_IN)
 
 # cells and macros over the placement density map, no supply wires
