@@ -25,6 +25,8 @@
   "bench": {
     "top": "manas_acl_tb",
     "files": [
+      "models/fakeram_256x64.sv",
+      "models/fakeram7_64x256.sv",
       "rtl/sync_ff.sv",
       "rtl/sram_64x256.sv",
       "rtl/sram_256x64.sv",

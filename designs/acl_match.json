@@ -26,6 +26,7 @@
   "bench": {
     "top": "manas_acl_tb",
     "files": [
+      "models/fakeregfile_128x64.sv",
       "rtl/sync_ff.sv",
       "rtl/sram_2p_128x64.sv",
       "rtl/counter_*.sv",
