@@ -44,15 +44,19 @@ validate:
 	done
 	signoff lock
 
-# sign-off checks that need only sources; mutants join once the bench passes
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+# sign-off checks that need only sources, the three levels side by side, each in its own folder
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 4
+.PHONY: $(addprefix check-,$(LEVELS))
 check: validate
-	status=0; for level in $(PARTITIONS) manas_acl; do \
-		signoff run signoff/$$level.toml --only $(SIGNOFF_SOURCE_CHECKS) || status=1; \
-	done; exit $$status
+	mkdir -p build/signoff_ci
+	$(MAKE) -j $(words $(LEVELS)) -k $(addprefix check-,$(LEVELS))
+$(addprefix check-,$(LEVELS)): check-%: FORCE
+	signoff run signoff/$*.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff_ci/$* \
+		> build/signoff_ci_$*.log 2>&1; status=$$?; tail -n 25 build/signoff_ci_$*.log; exit $$status
 
 # early sign-off of each level on its placed database, else on its netlist
-EARLY_acl_match ?= build/acl_match/1_synth.v
+EARLY_acl_match ?= build/acl_match/3_place.def
 EARLY_acl_counter ?= build/acl_counter/1_synth.v
 EARLY_manas_acl ?= build/manas_acl/1_synth.v
 signoff-early: $(addprefix signoff-early-,$(LEVELS))
@@ -65,7 +69,13 @@ $(addprefix signoff-early-,$(LEVELS)): signoff-early-%: FORCE
 	$(MAKE) $(EARLY_$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*)
 
-# continuous integration
+# continuous integration: the flow of the main partition through placement, its placed netlist
+# proved equal to the rtl, and early sign-off of every level
+EQ_NETLIST_acl_match = build/acl_match/3_place.v
+build/acl_match/3_place.v: build/acl_match/3_place.odb scripts/write_netlist.tcl
+	STAGE_IN=$< NETLIST_OUT=$@ $(PNR) -exit -threads $(THREADS) scripts/write_netlist.tcl > build/acl_match/3_place_netlist.log 2>&1 \
+		|| { tail -n 20 build/acl_match/3_place_netlist.log; exit 1; }
+
 ci: check synth signoff-early equivalence $(CI_FLOW_TARGETS)
 
 # whole sign-off, partitions first, on the final databases and views that the flow names
