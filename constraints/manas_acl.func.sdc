@@ -54,11 +54,31 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_sof ri
 set_output_delay {*}$ring_outside -max 1800 [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
 
-# scan, south edge
-set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# scan, south edge; the top's chains 10 and 11 hold the ring node's flops and run on ring_clk
+set ring_chains {10 11}
+set clk_scan_in {}
+set clk_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set bit 0} {$bit < [llength [get_ports scan_in[*]]]} {incr bit} {
+  if {$bit in $ring_chains} {
+    lappend ring_scan_in "scan_in\[$bit\]"
+    lappend ring_scan_out "scan_out\[$bit\]"
+  } else {
+    lappend clk_scan_in "scan_in\[$bit\]"
+    lappend clk_scan_out "scan_out\[$bit\]"
+  }
+}
+set_input_delay {*}$outside -max 400 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 400 [get_ports $clk_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$outside -max 400 [get_ports $clk_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $clk_scan_out]
+set_input_delay {*}$ring_outside -max 1600 [get_ports $ring_scan_in]
+set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_outside -max 1600 [get_ports $ring_scan_out]
+set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_out]
 
 # rst_n and ring_rst_n are asynchronous at the pins and reach only the first stage of their own
 # synchronizer, so they get a bound of one clk period and no hold check

@@ -34,19 +34,37 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# scan chains 10 and 11 hold the ring node's flops and run on ring_clk
+set ring_chains {10 11}
+set clk_scan_in {}
+set clk_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set bit 0} {$bit < [llength [get_ports scan_in[*]]]} {incr bit} {
+  if {$bit in $ring_chains} {
+    lappend ring_scan_in "scan_in\[$bit\]"
+    lappend ring_scan_out "scan_out\[$bit\]"
+  } else {
+    lappend clk_scan_in "scan_in\[$bit\]"
+    lappend clk_scan_out "scan_out\[$bit\]"
+  }
+}
+
 # clk ports at 40% of the shift period
-set clk_inputs [get_ports {hdr_valid hdr_data[*] hdr_len[*] tick scan_en scan_in[*]}]
-set clk_outputs [get_ports {hdr_ready act_valid act_action[*] act_hit[*] act_index[*] scan_out[*]}]
+set clk_inputs [get_ports [concat {hdr_valid hdr_data[*] hdr_len[*] tick scan_en} $clk_scan_in]]
+set clk_outputs [get_ports [concat {hdr_ready act_valid act_action[*] act_hit[*] act_index[*]} $clk_scan_out]]
 set_input_delay {*}$outside -max 4000 $clk_inputs
 set_input_delay {*}$outside -min 0 $clk_inputs
 set_output_delay {*}$outside -max 4000 $clk_outputs
 set_output_delay {*}$outside -min 0 $clk_outputs
 
-# register ring at 40% of the shift period
-set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_valid ring_in_sof ring_in_data[*]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_sof ring_in_data[*]}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
+# register ring and its scan chains at 40% of the shift period
+set ring_inputs [get_ports [concat {ring_in_valid ring_in_sof ring_in_data[*]} $ring_scan_in]]
+set ring_outputs [get_ports [concat {ring_out_valid ring_out_sof ring_out_data[*]} $ring_scan_out]]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # rst_n and ring_rst_n are asynchronous at the pins and reach only the first stage of their own
 # synchronizer, so they get a bound of one functional clk period and no hold check
