@@ -59,8 +59,8 @@ set_output_delay {*}$outside -min 0 [get_ports {cfg_out_valid cfg_out_data[*]}]
 set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
-# scan data passes straight through the top, so the top's 400 ps port share and its wire come first
-set_input_delay {*}$outside -max 600 [get_ports {scan_in[*]}]
+# scan data passes straight through the top, so the top's 400 ps port share and up to 300 um of unrepeated M7 come first
+set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
