@@ -191,8 +191,8 @@ The partitions' ports on ``clk`` at 1000 ps.
      - top scan port, 40% of the period
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 600
-     - 370
+     - 700
+     - 270
      - top scan ports, 40% of the period, and the top's wire
 
 .. list-table:: ``acl_counter`` (ps)
@@ -261,13 +261,22 @@ The partitions' ports on ``clk`` at 1000 ps.
      - top scan port, 40% of the period
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 600
-     - 370
+     - 700
+     - 270
      - top scan ports, 40% of the period, and the top's wire
 
 ``rst_n`` of a partition fans out to several thousand registers, so the
 partition keeps 620 ps for its buffer tree. Its reset register in the top is
 placed at the partition's pin.
+
+Scan data runs from a top port straight to a partition pin, with no register
+in the top. The top's own port share of 400 ps comes first, and then 215 to
+340 um of M7 over the partitions, where no repeater can stand. The first top
+route on the routed partitions missed setup by 73.5 ps on these paths with
+600 ps outside at the partitions (``runs/manas_acl-route.rst``), so the
+partitions' scan data ports have 700 ps outside. The first or last flop of a
+chain sits near the pin, and the partitions' views show about 200 ps used
+inside, within the 270 ps left.
 
 In shift mode every port of both partitions has 4000 ps outside, 40% of the
 10 ns shift period, as the top's own ports do.
