@@ -1,6 +1,7 @@
 set aspect 1.5
 set aspect_tolerance 0.005
 set channel_max 12.0
+set edge_margin_max 8.0
 set gap_track_share 0.65
 
 # partition slots of the floorplan: column, row, orientation, edge that holds the signal pins
@@ -51,14 +52,15 @@ dict for {name slot} $slots {
   set box [$inst getBBox]
   dict set boxes $name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   lassign [dict get $boxes $name] x0 y0 x1 y1
+  # the pairs may stand off the die edges by routing margins
   switch $column {
-    west {set in_column [expr {$x0 <= $near}]}
-    east {set in_column [expr {$x1 >= $die_w - $near}]}
+    west {set in_column [expr {$x1 < $die_w / 2 && $x0 <= $edge_margin_max}]}
+    east {set in_column [expr {$x0 > $die_w / 2 && $x1 >= $die_w - $edge_margin_max}]}
     centre {set in_column [expr {abs(($x0 + $x1) - $die_w) <= 2 * $near}]}
   }
   switch $row {
-    north {set in_row [expr {$y1 >= $die_h - $near}]}
-    south {set in_row [expr {$y0 <= $near}]}
+    north {set in_row [expr {$y1 >= $die_h - $edge_margin_max}]}
+    south {set in_row [expr {$y0 <= $edge_margin_max}]}
     band {set in_row 1}
   }
   set inside [expr {$x0 >= 0 && $y0 >= 0 && $x1 <= $die_w && $y1 <= $die_h}]
@@ -152,8 +154,18 @@ verdict [expr {$channels == 6}] "$channels channels between partitions (6 in the
 
 # gaps beside the counter: share of their horizontal tracks taken by nets that cross them
 if {[info exists ::env(ROUTE)] && $::env(ROUTE) eq "1"} {
-  set_routing_layers -signal M2-M7
-  global_route -allow_congestion
+  # the global route stored with the layout, else a fresh one
+  set routed 0
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} {
+    set_routing_layers -signal M2-M7
+    global_route -allow_congestion
+  }
   set counter [dict get $boxes u_counter]
   lassign $counter cx0 cy0 cx1 cy1
   set middle [expr {round(($cx0 + $cx1) / 2.0 * $unit)}]

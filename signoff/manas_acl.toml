@@ -1,4 +1,4 @@
-include = "signoff/manas_acl.limits.toml"
+include = ["signoff/manas_acl.limits.toml", "signoff/manas_acl.bumps.toml"]
 design = "designs/manas_acl.json"
 patience = 3
 

@@ -1,104 +1,148 @@
-source [file dirname [file normalize [info script]]]/setup.tcl
-load_stage
+source [file dirname [file normalize [info script]]]/../lib/kit.tcl
+source $flow_dir/lib/clock.tcl
+source $flow_dir/manas_acl/setup.tcl
+source $flow_dir/manas_acl/balance.tcl
+load_stage_corners {slow fast}
 set_upper_layer_rc
-set timed [read_constraints]
+read_constraints
 set block [ord::get_db_block]
 
-# clk trunk along the middle band: west end, north gap above the counter, east end
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set counter [[$block findInst u_counter] getBBox]
-set north_pair_y [[[$block findInst u_match0] getBBox] yMin]
-set band_y [expr {([$counter yMin] + [$counter yMax]) / 2}]
-set gap_y [expr {([$counter yMax] + $north_pair_y) / 2}]
+# Port buffers of the north and south edges go into the edge strips at their ports: the wires over
+# the partitions, where no cell can stand, are then driven by a buffer at either end.
 set die [$block getDieArea]
-set west_x [expr {[$counter xMin] / 2}]
-set east_x [expr {([$counter xMax] + [$die xMax]) / 2}]
-set middle_x [expr {([$counter xMin] + [$counter xMax]) / 2}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$pin yMin] > [$die yMin] && [$pin yMax] < [$die yMax]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set y [expr {[$pin yMin] > [$die yMin] ? [$die yMax] - [dbu $port_buffer_inset] : [$die yMin] + [dbu $port_buffer_inset] - [[$inst getMaster] getHeight]}]
+  $inst setLocation [$pin xMin] $y
+  incr moved
+}
+detailed_placement
+puts "clock: $moved port buffers moved to their ports"
 
-proc clock_buffer {name input x y} {
-  global block trunk_master
-  set inst [odb::dbInst_create $block $trunk_master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $output
+# band geometry: the gaps above and below the counter carry the trunk to the partitions' clock pins
+set counter [[$block findInst u_counter] getBBox]
+set north_gap_y [expr {([$counter yMax] + [[[$block findInst u_match0] getBBox] yMin]) / 2}]
+set south_gap_y [expr {([[[$block findInst u_match2] getBBox] yMax] + [$counter yMin]) / 2}]
+set band_y [expr {([$counter yMin] + [$counter yMax]) / 2}]
+set west_end_x [expr {[$counter xMin] / 2}]
+set east_end_x [expr {([$counter xMax] + [[$block getDieArea] xMax]) / 2}]
+set gap_middle_x [expr {([$counter xMin] + [$counter xMax]) / 2}]
+
+proc clock_buffer {master name input x y} {
+  set inst [clock_cell $master $name $input $x $y]
+  return [[$inst findITerm Y] getNet]
 }
 
-proc move_sinks {from to filter} {
-  foreach iterm [$from getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {[{*}$filter $iterm]} {
-      $iterm disconnect
-      $iterm connect $to
-    }
+proc pin_x {inst_name} {
+  lassign [box_centre [[[[ord::get_db_block] findInst $inst_name] findITerm clk] getBBox]] x y
+  return $x
+}
+
+set clk [clock_port_net clk]
+set clk_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+
+# top registers move to one tap net per band end before the trunk exists; only these nets get a tree
+set partition_pins {}
+foreach side {west east} {
+  set registers($side) [odb::dbNet_create $block clk_registers_$side]
+  $registers($side) setSigType CLOCK
+}
+foreach iterm [$clk getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst isBlock]} {
+    lappend partition_pins $iterm
+    continue
+  }
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set side [expr {[lindex [$inst getLocation] 0] < $gap_middle_x ? "west" : "east"}]
+  $iterm disconnect
+  $iterm connect $registers($side)
+}
+foreach iterm $partition_pins {
+  $iterm disconnect
+}
+
+# Trunk: the port's own driver reaches the root at the west band end, which drives a tap at the
+# west mouth of each gap; that drives the pins there and a second tap halfway along the gap for
+# the far pair. Three cells from the port keep the partitions' pins early, as their own insertion
+# is long.
+set root [clock_buffer $root_buffer clk_trunk_root $clk [expr {[$counter xMin] - [dbu 8.0]}] $band_y]
+set near_x [expr {[pin_x u_match0] - [dbu 5.0]}]
+set far_x [expr {($near_x + [pin_x u_match1]) / 2}]
+foreach {gap y near_pins far_pins} [list north $north_gap_y {u_match0 u_counter} u_match1 south $south_gap_y u_match2 u_match3] {
+  set near($gap) [clock_buffer $trunk_buffer clk_tap_${gap}_west $root $near_x $y]
+  set far($gap) [clock_buffer $trunk_buffer clk_tap_${gap}_east $near($gap) $far_x $y]
+  foreach name $near_pins {
+    [[$block findInst $name] findITerm clk] connect $near($gap)
+  }
+  foreach name $far_pins {
+    [[$block findInst $name] findITerm clk] connect $far($gap)
   }
 }
 
-proc is_partition {iterm} {
-  return [[$iterm getInst] isBlock]
+# registers: a tap buffer at each band end, behind a delay line that the balance lengthens; the
+# east one is fed along the north gap by a buffer of its own, so that the far tap drives its pin
+# alone
+set feed(west) $root
+set feed(east) [clock_buffer $trunk_buffer clk_trunk_east $near(north) [expr {$near_x + [dbu 10.0]}] $north_gap_y]
+foreach side {west east} {
+  set tap_inst [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] clk_tap_$side]
+  $tap_inst setLocation [expr {$side eq "west" ? $west_end_x : $east_end_x}] $band_y
+  $tap_inst setPlacementStatus PLACED
+  [$tap_inst findITerm A] connect $feed($side)
+  [$tap_inst findITerm Y] connect $registers($side)
 }
 
-proc is_west_register {iterm} {
-  global middle_x
-  set inst [$iterm getInst]
-  return [expr {![$inst isBlock] && [lindex [$inst getLocation] 0] < $middle_x}]
-}
-
-proc is_register {iterm} {
-  return [expr {![[$iterm getInst] isBlock]}]
-}
-
-set clk [[$block findBTerm clk] getNet]
-
-# top registers move to one tap net per band end before the trunk exists, and only these nets get a tree
-set registers_west [odb::dbNet_create $block clk_registers_west]
-set registers_east [odb::dbNet_create $block clk_registers_east]
-move_sinks $clk $registers_west is_west_register
-move_sinks $clk $registers_east is_register
-
-set trunk_west [clock_buffer clk_trunk_west $clk $west_x $band_y]
-set trunk_middle [clock_buffer clk_trunk_middle $trunk_west $middle_x $gap_y]
-set trunk_east [clock_buffer clk_trunk_east $trunk_middle $east_x $band_y]
-
-# partitions tap the trunk directly; their own trees carry the rest of the insertion
-foreach {name tap} [list u_match0 $trunk_west u_match2 $trunk_west u_counter $trunk_middle \
-  u_match1 $trunk_east u_match3 $trunk_east] {
-  set iterm [[$block findInst $name] findITerm clk]
-  $iterm disconnect
-  $iterm connect $tap
-}
-
-set tap_west [odb::dbInst_create $block $trunk_master clk_tap_west]
-set tap_east [odb::dbInst_create $block $trunk_master clk_tap_east]
-foreach {inst input output x} [list $tap_west $trunk_west $registers_west $west_x $tap_east $trunk_east $registers_east $east_x] {
-  $inst setLocation $x [expr {$band_y - [dbu 5.4]}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-}
 detailed_placement
 
-set_wire_rc -clock -layer M5
+# register trees below the taps, and the ring clock's own tree
 clock_tree_synthesis -clk_nets {clk_registers_west clk_registers_east ring_clk} \
-  -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  -root_buf $tap_buffer -buf_list $clock_buffers -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
-detailed_placement
 
-report_clock_latency -include_internal_latency
-if {$timed} {
-  repair_timing -hold -skip_pin_swap
+# first balance on the placement's parasitics; the global route balances again on its own
+balance_clock {
   detailed_placement
   estimate_parasitics -placement
 }
+detailed_placement
+estimate_parasitics -placement
+
+# port delays from the built tree
+read_constraints_propagated
+estimate_parasitics -placement
+
+report_flat_insertion
+
+# setup and hold at both corners
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
 check_placement -verbose
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+estimate_parasitics -placement
+
+report_clock_skew
+report_flat_insertion
+report_corner_timing {slow fast}
+report_design_area
+report_cell_count
 save_stage

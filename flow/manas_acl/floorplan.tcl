@@ -47,27 +47,32 @@ set counter_w [[$part(u_counter) getMaster] getWidth]
 set counter_h [[$part(u_counter) getMaster] getHeight]
 set channel [dbu $channel_max]
 
-# the gaps beside the counter take the full channel, the split between the pairs sets the aspect
-set height_full [expr {2 * $match_h + $counter_h + 2 * $channel}]
-set split [expr {round($height_full / $outline_aspect) - 2 * $match_w}]
-set split [expr {min($split, $channel)}]
-if {$split < 0} {
+# The gaps beside the counter take the full channel, since the east pair's header crosses them. The
+# pairs then stand one channel apart, and the width that the aspect still asks for is shared out as
+# two margins along the west and east edges, which are no channels between partitions.
+# Strips along the north and south edges, clear of the partitions, let the port wires that come
+# over the partitions on M7 step across to their pins' tracks, and hold the ports' buffers in rows
+# beyond the partitions' keep-outs.
+set strip [snap_down [dbu $edge_strip] $row_height]
+set south_y $strip
+set gap [expr {[snap_down [expr {$match_h + $channel}] $row_height] - $match_h}]
+set counter_y [expr {$south_y + $match_h + $gap}]
+set north_y [expr {$counter_y + $counter_h + $gap}]
+set die_h [expr {$north_y + $match_h + $strip}]
+set site_w [dbu 0.054]
+set die_w [expr {round($die_h / $outline_aspect / $site_w) * $site_w}]
+set margin_total [expr {$die_w - 2 * $match_w - $channel}]
+if {$margin_total < 0} {
   error "the match partitions are too wide for a [format %.2f $outline_aspect]:1 outline"
 }
-set east_x [snap_down [expr {$match_w + $split}] $grid_x]
-set die_w [expr {$east_x + $match_w}]
-
-set gap [expr {(round($die_w * $outline_aspect) - 2 * $match_h - $counter_h) / 2}]
-set gap [expr {min($gap, $channel)}]
-set counter_y [snap_down [expr {$match_h + $gap}] $row_height]
-set gap [expr {$counter_y - $match_h}]
-set north_y [expr {$counter_y + $counter_h + $gap}]
-set die_h [expr {$north_y + $match_h}]
+set west_x [expr {round($margin_total / 2.0 / $grid_x) * $grid_x}]
+set east_x [snap_down [expr {$west_x + $match_w + $channel}] $grid_x]
 set counter_x [expr {round(($die_w - $counter_w) / 2.0 / $grid_x) * $grid_x}]
 
-puts [format "outline %.3f x %.3f um, aspect %.4f, split %.3f um, gaps %.3f um" \
+puts [format "outline %.3f x %.3f um, aspect %.4f, split %.3f um, gaps %.3f um, margins %.3f and %.3f um" \
   [microns $die_w] [microns $die_h] [expr {double($die_h) / $die_w}] \
-  [microns [expr {$east_x - $match_w}]] [microns $gap]]
+  [microns [expr {$east_x - $west_x - $match_w}]] [microns $gap] \
+  [microns $west_x] [microns [expr {$die_w - $east_x - $match_w}]]]
 
 initialize_floorplan -die_area [list 0 0 [microns $die_w] [microns $die_h]] \
   -core_area [list 0 0 [microns $die_w] [microns $die_h]] -site $site_name
@@ -76,10 +81,10 @@ set_layout_rules
 set_upper_layer_rc
 
 # partitions
-set origin(north,west) [list 0 $north_y]
+set origin(north,west) [list $west_x $north_y]
 set origin(north,east) [list $east_x $north_y]
-set origin(south,west) [list 0 0]
-set origin(south,east) [list $east_x 0]
+set origin(south,west) [list $west_x $south_y]
+set origin(south,east) [list $east_x $south_y]
 set origin(band,centre) [list $counter_x $counter_y]
 foreach name [lsort [array names part]] {
   lassign $slot($name) row column orient
@@ -89,7 +94,7 @@ foreach name [lsort [array names part]] {
 }
 
 # middle band and its ends
-set band_y0 $match_h
+set band_y0 [expr {$south_y + $match_h}]
 set band_y1 $north_y
 set west_x1 [expr {$counter_x - [dbu $band_keepout]}]
 set east_x0 [expr {$counter_x + $counter_w + [dbu $band_keepout]}]
@@ -106,9 +111,11 @@ proc remove_rows {x0 y0 x1 y1} {
   }
 }
 
-# the splits between the pairs are routing channels only
-remove_rows $match_w 0 $east_x $match_h
-remove_rows $match_w $north_y $east_x $die_h
+# the splits between the pairs and the edge margins are routing space only
+foreach {x0 x1} [list 0 $west_x [expr {$west_x + $match_w}] $east_x [expr {$east_x + $match_w}] $die_w] {
+  remove_rows $x0 $south_y $x1 $band_y0
+  remove_rows $x0 $band_y1 $x1 [expr {$die_h - $strip}]
+}
 
 # the gaps beside the counter keep their rows for repeaters, but global placement keeps logic out of them
 foreach {y0 y1} [list $band_y0 $counter_y [expr {$counter_y + $counter_h}] $band_y1] {
@@ -144,7 +151,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 set channel_keepouts {}
 foreach layer {M5 M6} {
   set tech_layer [[$block getTech] findLayer $layer]
-  foreach box [list [list $match_w 0 $east_x $match_h] [list $match_w $north_y $east_x $die_h] \
+  foreach box [list [list [expr {$west_x + $match_w}] 0 $east_x $band_y0] \
+    [list [expr {$west_x + $match_w}] $band_y1 $east_x $die_h] \
     [list $west_x1 $band_y0 $east_x0 $band_y1]] {
     lappend channel_keepouts [odb::dbObstruction_create $block $tech_layer {*}$box]
   }
@@ -175,10 +183,13 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude bottom:* \
   -corner_avoidance 2.0 -min_distance 0.128
 
 # ring, tick and scan on M7, which the partitions leave free, spread over tracks clear of the straps
+# Tracks clear of the straps by a global routing cell as well, since the global router counts no
+# track in a cell that a strap crosses, and a wire from a pin there jogs over a partition, where
+# no horizontal track is free.
 proc free_tracks {layer_name x0 x1} {
-  global block
+  global block pin_strap_clearance
   set layer [[$block getTech] findLayer $layer_name]
-  set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing] + [dbu $pin_strap_clearance]}]
   set straps {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -242,12 +253,113 @@ proc port_names {patterns} {
 # ring and tick straight above the east band end
 spread_pins [port_names $port_edge(top)] top $east_x0 $die_w
 
-# scan in and out of each chain side by side, chains in port order from west to east
-set scan_names [port_names scan_en]
-for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
-  lappend scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+# Scan ports stand on the south edge below what they serve, so that each wire runs straight down on
+# M7: a partition's chain below its own pin, the top's own chains below the band end that holds their
+# flops, in proportion to the flops of each end, and the enable below the split between the south pair.
+proc block_pin_x {port} {
+  set net [[$::block findBTerm $port] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      lassign [box_centre [$iterm getBBox]] x y
+      return $x
+    }
+  }
+  return ""
 }
-spread_pins $scan_names bottom 0 $die_w
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc module_flops {prefixes} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      foreach prefix $prefixes {
+        if {[string match $prefix.* [$inst getName]]} {
+          incr count
+          break
+        }
+      }
+    }
+  }
+  return $count
+}
+
+set top_chains {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {[block_pin_x "scan_in\[$chain\]"] eq ""} {
+    lappend top_chains $chain
+  }
+}
+set all_flops [module_flops *]
+set west_chains [expr {round([llength $top_chains] * double([module_flops $band_west_modules]) / $all_flops)}]
+set targets {}
+set index 0
+foreach chain $top_chains {
+  # over the pairs, on M7, and not in the edge margins, whose low layers would take the wires
+  if {$index < $west_chains} {
+    set x0 [expr {$west_x + [dbu $port_edge_clearance]}]
+    set x [expr {$x0 + ($west_x1 - $x0) * ($index + 0.5) / $west_chains}]
+  } else {
+    set x1 [expr {$east_x + $match_w - [dbu $port_edge_clearance]}]
+    set x [expr {$east_x0 + ($x1 - $east_x0) * ($index - $west_chains + 0.5) / ([llength $top_chains] - $west_chains)}]
+  }
+  lappend targets [list "scan_in\[$chain\]" $x] [list "scan_out\[$chain\]" $x]
+  incr index
+}
+foreach port [port_names {scan_in* scan_out*}] {
+  set x [block_pin_x $port]
+  if {$x ne ""} {
+    lappend targets [list $port $x]
+  }
+}
+lappend targets [list scan_en [expr {$west_x + $match_w + ($east_x - $west_x - $match_w) / 2}]]
+
+# Each pin takes the free M7 track nearest its target, since a wire that must jog over a partition
+# finds no horizontal track there. Pins that want one track are pooled and spread around it, as
+# little as they can be: adjacent violators on the targets less the spacing of their rank. Two
+# tracks apart, a global routing cell holds four pins, within its six free tracks.
+set pin_pitch [expr {$scan_pin_tracks * [[[$block getTech] findLayer M7] getPitch]}]
+set targets [lsort -real -index 1 $targets]
+set pools {}
+set rank 0
+foreach target $targets {
+  set pool [list [expr {[lindex $target 1] - $rank * $pin_pitch}] 1]
+  while {[llength $pools] > 0 && [lindex $pools end 0] >= [lindex $pool 0]} {
+    lassign [lindex $pools end] mean count
+    set total [expr {$count + [lindex $pool 1]}]
+    set pool [list [expr {($mean * $count + [lindex $pool 0] * [lindex $pool 1]) / $total}] $total]
+    set pools [lreplace $pools end end]
+  }
+  lappend pools $pool
+  incr rank
+}
+set tracks [free_tracks M7 [dbu 1.0] [expr {$die_w - [dbu 1.0]}]]
+set rank 0
+set last -inf
+set track 0
+foreach pool $pools {
+  lassign $pool mean count
+  for {set member 0} {$member < $count} {incr member} {
+    set want [expr {max($mean + $rank * $pin_pitch, $last + $pin_pitch)}]
+    while {$track < [llength $tracks] - 1 && [lindex $tracks $track] < $want} {
+      incr track
+    }
+    set x [lindex $tracks $track]
+    if {$x < $want} {
+      error "the scan ports do not fit on the south edge"
+    }
+    place_pin -pin_name [lindex $targets $rank 0] -layer M7 -location [list [microns $x] 0] \
+      -pin_size {0.032 0.4} -force_to_die_boundary -placed_status
+    set last $x
+    incr rank
+  }
+}
 
 report_design_area
 save_stage

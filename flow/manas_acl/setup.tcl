@@ -7,27 +7,58 @@ set flow_macros {}
 set flow_min_layer M2
 set flow_max_layer M7
 
-# partition views, from the partitions' own placed databases unless given
+# partition views from the routed partitions: one abstract, one timing view a corner
+set partitions {acl_match acl_counter}
 set build_dir $repo_dir/build
-foreach {partition var} {acl_match MATCH acl_counter COUNTER} {
-  foreach kind {lef lib} {
-    set name ${var}_[string toupper $kind]
-    if {[info exists ::env($name)]} {
-      set part_view($partition,$kind) $::env($name)
-    } else {
-      set part_view($partition,$kind) $build_dir/$partition/$partition[expr {$kind eq "lib" ? "_slow" : ""}].$kind
-    }
+proc partition_view {partition kind {corner slow}} {
+  global build_dir
+  set variable [string toupper [string map {acl_ {}} $partition]]_VIEWS
+  set folder [expr {[info exists ::env($variable)] ? $::env($variable) : "$build_dir/$partition"}]
+  if {$kind eq "lef"} {
+    return $folder/$partition.lef
   }
+  return $folder/${partition}_$corner.lib
 }
-set flow_block_lefs [list $part_view(acl_match,lef) $part_view(acl_counter,lef)]
-set flow_block_libs [list $part_view(acl_match,lib) $part_view(acl_counter,lib)]
+set flow_block_lefs [lmap partition $partitions {partition_view $partition lef}]
 
-# timing views first, so that every stage links the partitions with them
-if {![info exists partition_views_read]} {
-  foreach lib $flow_block_libs {
-    read_liberty $lib
+# every corner's libraries include the partitions' view of that corner
+rename corner_libraries kit_corner_libraries
+proc corner_libraries {corner} {
+  global partitions
+  set files [kit_corner_libraries $corner]
+  foreach partition $partitions {
+    lappend files [partition_view $partition lib $corner]
   }
-  set partition_views_read 1
+  return $files
+}
+
+# A partition's own clock insertion, from the max_clock_tree_path arc of its clk pin in a timing
+# view, at the clock slew at the pin: mean of rise and fall, in the view's time unit.
+proc partition_insertion {view {slew 20.0}} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\);\s*\}\s*cell_fall\(\w+\) \{\s*values\("([^"]+)"\)} \
+    $text -> template rise fall]} {
+    error "$view has no max_clock_tree_path arc"
+  }
+  set start [string first "lu_table_template($template)" $text]
+  if {$start < 0 || ![regexp -start $start {index_1\("([^"]+)"\)} $text -> index]} {
+    error "$view has no template $template"
+  }
+  set index [split $index ,]
+  set rise [split $rise ,]
+  set fall [split $fall ,]
+  set last [expr {[llength $index] - 2}]
+  for {set at 0} {$at < $last && [lindex $index [expr {$at + 1}]] < $slew} {incr at} {}
+  set share [expr {($slew - [lindex $index $at]) / ([lindex $index [expr {$at + 1}]] - [lindex $index $at])}]
+  set total 0.0
+  foreach values [list $rise $fall] {
+    set low [lindex $values $at]
+    set high [lindex $values [expr {$at + 1}]]
+    set total [expr {$total + $low + $share * ($high - $low)}]
+  }
+  return [expr {$total / 2.0}]
 }
 
 proc read_partitions {} {
@@ -54,6 +85,11 @@ set slot(u_match2) {south west R0}
 set slot(u_match3) {south east R0}
 set slot(u_counter) {band centre R0}
 
+# routing and port buffer strips along the north and south edges
+set edge_strip 4.32
+set port_buffer_inset 1.0
+set port_edge_clearance 5.0
+
 # top cells keep this far from the counter at the band ends
 set band_keepout 2.0
 set macro_halo 2.0
@@ -65,7 +101,15 @@ set port_edge(right) {act_*}
 set port_edge(top) {ring_* tick}
 set port_edge(bottom) {scan_*}
 
-# power grid above the partitions
+# scan ports on the south edge stand this many M7 tracks apart, and M7 pins keep a global
+# routing cell clear of the straps
+set scan_pin_tracks 2
+set pin_strap_clearance 0.6
+
+# modules placed at the west band end, next to the parser ports; the rest go east
+set band_west_modules {u_ingress u_length_line}
+
+# power grid: rails and M5/M6 straps in the band, M7 to M9 over the whole top
 set pdn_strap_pitch 10.8
 set pdn_m7_width 0.544
 set pdn_upper_width 1.6
@@ -78,3 +122,37 @@ set place_density 0.60
 set scan_chains [package_value TOP_CHAINS]
 set scan_chain_limit 225
 set scan_first_stage_pattern {*meta*}
+
+# hold spare at the fast corner
+set hold_margin 10.0
+
+# global route, and the margins of its repair
+set route_adjustment 0.25
+set repair_slew_margin 35
+set repair_cap_margin 20
+
+# fill cells of every threshold voltage and no decaps, which after routing can break spacing to the wires
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# clock: hand-placed trunk and taps, trees below the register taps only, delay buffers to balance
+set root_buffer BUFx16f_ASAP7_75t_R
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set tap_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_slew 60
+set delay_buffer BUFx2_ASAP7_75t_R
+set delay_stage 25.0
+set pin_delay_buffer BUFx4f_ASAP7_75t_R
+set pin_delay_stage 30.0
+# the kit's hold buffer, about three of the plain ones, for the long delay lines of the register taps
+set coarse_delay_buffer HB4xp67_ASAP7_75t_R
+set coarse_delay_stage 75.0
+
+# flip-chip bumps of each supply on the top layer, the sign-off drop analysis's sources
+set bump_layer M9
+set bump_pitch 40.0
+set bump_pad 16.0
+set bump_source_step 2.0
