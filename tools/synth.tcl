@@ -38,6 +38,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The two partial ANDs of the match partition stay units, so that each is placed in its own SRAM
+# channel and the read data of one channel never reaches the other. The pattern fits no module of
+# the other levels, which gives only a warning.
+set_keep_hierarchy {match_partial_and*}
+
 set blackboxes {}
 foreach module [dict get $options -blackbox] {
   lappend blackboxes -blackbox $module
@@ -48,7 +53,8 @@ read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
 synthesize -stages $out/stages
 
-write_netlist $out/1_synth.v
+# one module, the partial ANDs' cells named by their instance path
+write_netlist -flat -paths $out/1_synth.v
 report_cell_usage > $out/synth_cells.rpt
 report_design_area > $out/synth_area.rpt
 report_worst_slack -max > $out/synth_slack.rpt
