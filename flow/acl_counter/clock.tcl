@@ -4,7 +4,7 @@ source $flow_dir/acl_counter/setup.tcl
 load_stage_corners {slow fast}
 read_constraints
 
-# SRAM clock pins wait off the net while the register tree is built
+# register file clock pins wait off the net while the register tree is built
 set clock_net [clock_port_net clk]
 set sram_clock_pins [detach_macro_clocks $clock_net]
 
@@ -12,14 +12,23 @@ set sram_clock_pins [detach_macro_clocks $clock_net]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 repair_clock_nets
+
+# root at the port, so that the port drives a short wire to it and to the branches below
+move_root_to_port clk
+
+# the flip registers at the corners would come late off the far leaves, which their outputs can't spare
+hang_on_own_leaves [region_registers flip_registers_*] $port_leaf_buffer
+
+# The banks stand at the east and west ends, up to 110 um from the port. Each register file has a
+# leaf at its clock pins, and each end a branch of its own from the port, so that the register files
+# are clocked ahead of the registers and keep hold at their inputs without repair.
+set sram_leaves [build_open_clock_leaves $sram_clock_pins $sram_leaf_buffer]
+build_end_clock_branches clk $sram_leaves $sram_branch_buffer $sram_branch_reach
+set_dont_touch [get_cells {macro_clock_* port_clock_leaf_*}]
+
 read_constraints_propagated
 estimate_parasitics -placement
 report_clock_latency
-
-# SRAMs clocked ahead of the registers, each from the level of the tree that keeps hold at its inputs
-set sram_leaves [build_macro_clock_leaves $sram_clock_pins $sram_leaf_buffer]
-choose_macro_clock_levels $sram_leaves $clock_net fast $sram_hold_target $sram_branch_buffer \
-  $sram_top_level
 report_macro_clock_lead {slow fast}
 
 # port delays from the built tree, then setup and hold at both corners
@@ -34,6 +43,7 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 report_macro_clock_lead {slow fast}
+report_macro_hold_buffers
 report_corner_timing {slow fast}
 report_design_area
 report_cell_count

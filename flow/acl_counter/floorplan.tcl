@@ -66,6 +66,11 @@ foreach y $bank_y {
   }
 }
 
+# The register files leave M4 open for 0.1 um inside the pin edge, where their VDD straps start 48 nm
+# from the edge level with some pins. A via to M5 on the first track there puts its M4 landing on the
+# strap, so M5 is kept out of that strip and the pins are reached on M4 from outside.
+block_pin_edge_vias [block_macros fakeregfile_128x64] M5 $pin_edge_keepout
+
 # pins by interface: stages 0 and 1 and the results of u_match0 north, stages 2 and 3 and u_match2 south
 proc stage_pins {stage} {
   set names [list "upd_valid\[$stage\]"]
@@ -89,8 +94,13 @@ proc result_pins {bit} {
 
 set half [expr {$scan_chains / 2}]
 place_edge_pins north 0.010 0.100 [stage_pins 0]
-place_edge_pins north 0.110 0.200 [concat [port_bits clk] [port_bits rst_n] [port_bits upd_len] [port_bits upd_stall]]
+place_edge_pins north 0.110 0.200 [concat [port_bits rst_n] [port_bits upd_len] [port_bits upd_stall]]
 place_edge_pins north 0.220 0.580 [result_pins 0]
+
+# The clock enters near the middle of the north edge, below the top's trunk, so that both ends
+# of the partition are equally far from it.
+place_edge_pins north 0.585 0.595 [port_bits clk]
+
 place_edge_pins north 0.600 0.780 [concat [port_bits scan_en] [bus_slice scan_in 0 [expr {$half - 1}]] \
   [bus_slice scan_out 0 [expr {$half - 1}]]]
 place_edge_pins north 0.800 0.890 [concat [port_bits cfg_in_valid] [port_bits cfg_in_data] [port_bits cfg_out_valid] \
@@ -102,6 +112,11 @@ place_edge_pins south 0.600 0.780 [concat [bus_slice scan_in $half [expr {$scan_
   [bus_slice scan_out $half [expr {$scan_chains - 1}]]]
 place_edge_pins south 0.900 0.990 [stage_pins 3]
 check_all_pins_placed
+
+# The flip outputs have 200 ps of the cycle inside the partition, so their registers stand at the pins.
+for {set stage 0} {$stage < [package_value STAGES]} {incr stage} {
+  place_at_port_pins flip_registers_$stage [lsearch -all -inline [stage_pins $stage] flip_*] $port_register_reach
+}
 
 # rows stop at the macro keep-outs, taps in every row
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -15,6 +15,8 @@ set macro_halo 3.0
 set macro_gap 0.96
 set bank_gap 14.0
 set centre_min 40.0
+set pin_edge_keepout 0.1
+set port_register_reach 5.0
 set middle_min 20.0
 set tap_distance 20
 
@@ -33,20 +35,23 @@ set pdn_m6_width 0.288
 
 # Clock tree: with the libraries' own slew aim the 14,000 registers and 448 clock gates took eight
 # levels of buffers, about 400 ps at the slow corner. Leaves of up to 32 sinks at 60 ps of slew
-# (some 40 ps at the typical corner) take two levels less.
-set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# (some 40 ps at the typical corner) take two levels less. LVT buffers bring the insertion under
+# 300 ps at the slow corner.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 32
 set clock_cluster_diameter 50
 set clock_max_slew 60
-# SRAM leaves hang on the tree through one branch buffer a tap, which keeps the long wires to the
-# banks at the ends off the tree's upper nets
-set sram_branch_buffer BUFx12_ASAP7_75t_R
-set sram_leaf_buffer BUFx8_ASAP7_75t_R
-set sram_top_level 1
+# Register files: a leaf at each, a branch to each end from the port with a buffer there and one at
+# the centre of the end's leaves. The branches are about 200 um of wire, whose delay does not shrink
+# at the fast corner as the cells' does, so they are built of SLVT cells to keep the lead there.
+set sram_leaf_buffer BUFx16f_ASAP7_75t_SL
+set sram_branch_buffer BUFx16f_ASAP7_75t_SL
+set sram_branch_reach 150.0
+# flip registers: a leaf of their own a stage
+set port_leaf_buffer BUFx8_ASAP7_75t_L
 
-# hold spare at the fast corner, at the SRAM inputs from the clock lead alone, elsewhere by repair
-set sram_hold_target 10.0
+# hold spare at the fast corner, by repair; the register files keep it from their clock lead
 set hold_margin 10.0
 
 # global route

@@ -34,6 +34,7 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 report_macro_clock_lead {slow fast}
+report_macro_hold_buffers
 report_corner_timing {slow fast}
 report_design_area
 report_cell_count

@@ -68,6 +68,11 @@ set action_x [expr {[lindex $column_x 2] + $sram_width - $action_width}]
 set action_y [expr {$core_y0 + 2 * ($sram_height + $macro_gap)}]
 place_block $action $action_x $action_y R0
 
+# Each partial AND is placed in the channel of the five field SRAMs that it reads, so that the read
+# data of one channel does not cross over the SRAMs to the other.
+place_beside_macro_pins partial_and_lower u_and.u_lower.* $macro_halo
+place_beside_macro_pins partial_and_upper u_and.u_upper.* $macro_halo
+
 # pins by interface on the north edge, clock in the middle
 set north_west [concat [port_bits hdr_valid] [port_bits hdr_data]]
 place_edge_pins north 0.010 0.395 $north_west

@@ -25,12 +25,15 @@ proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the output net takes the cell's name with _out, since a netlist can't give both one name
 proc clock_cell {master name input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
-  [$inst findITerm A] connect $input
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
   [$inst findITerm Y] connect $output
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -316,4 +319,165 @@ proc report_macro_clock_lead {corners} {
       $corner $registers [lindex $leads 0] [lindex $leads end]]
   }
   puts [format "clock: worst macro input hold %.1f ps" [macro_input_hold_slack]]
+}
+
+# one leaf buffer at the clock pins of each macro, its input left open for a branch
+proc build_open_clock_leaves {pins master} {
+  set groups {}
+  foreach iterm $pins {
+    dict lappend groups [[$iterm getInst] getName] $iterm
+  }
+  set leaves {}
+  set count 0
+  dict for {group iterms} $groups {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [box_centre [$iterm getBBox]] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set leaf [clock_cell $master macro_clock_leaf_$count "" [expr {$x / [llength $iterms]}] \
+      [expr {$y / [llength $iterms]}]]
+    foreach iterm $iterms {
+      $iterm connect [[$leaf findITerm Y] getNet]
+    }
+    lappend leaves $leaf
+    incr count
+  }
+  puts "clock: [llength $leaves] macro leaf buffers for [llength $pins] clock pins"
+  return $leaves
+}
+
+# Each end of the core gets a branch of its own from the clock port: a buffer at the port, one every
+# reach um on the way, and the last at the centre of that end's leaves, which it drives.
+proc build_end_clock_branches {port_name leaves master reach} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  lassign [box_centre [[lindex [$port getBPins] 0] getBBox]] port_x port_y
+  lassign [box_centre [$block getCoreArea]] middle_x middle_y
+  set by_end {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    dict lappend by_end [expr {$x < $middle_x ? "west" : "east"}] $leaf
+  }
+  set step [dbu $reach]
+  dict for {end members} $by_end {
+    set x 0
+    set y 0
+    foreach leaf $members {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      incr x $leaf_x
+      incr y $leaf_y
+    }
+    set end_x [expr {$x / [llength $members]}]
+    set end_y [expr {$y / [llength $members]}]
+
+    # along the port's edge first, then across to the centre of the leaves
+    set across [expr {abs($end_x - $port_x)}]
+    set length [expr {$across + abs($end_y - $port_y)}]
+    set points [list [list $port_x $port_y]]
+    for {set way $step} {$way < $length - $step / 4} {incr way $step} {
+      if {$way <= $across} {
+        lappend points [list [expr {$port_x + ($end_x > $port_x ? $way : -$way)}] $port_y]
+      } else {
+        set down [expr {$way - $across}]
+        lappend points [list $end_x [expr {$port_y + ($end_y > $port_y ? $down : -$down)}]]
+      }
+    }
+    lappend points [list $end_x $end_y]
+
+    set net [$port getNet]
+    set index 0
+    foreach point $points {
+      set cell [clock_cell $master macro_clock_${end}_$index $net {*}$point]
+      set net [[$cell findITerm Y] getNet]
+      incr index
+    }
+    foreach leaf $members {
+      [$leaf findITerm A] connect $net
+    }
+    puts [format "clock: %s branch of %d buffers over %.1f um to %d leaves" $end $index [microns $length] \
+      [llength $members]]
+  }
+}
+
+# the root buffer of a tree next to its port, so that the port drives a short wire
+proc move_root_to_port {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  lassign [box_centre [[lindex [$port getBPins] 0] getBBox]] x y
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match macro_clock_* [$inst getName]]} {
+      $inst setLocation $x $y
+      puts "clock: root [$inst getName] moved to port $port_name"
+    }
+  }
+}
+
+# macro input pins that hold repair reached, by the name that repair gives its buffers
+proc report_macro_hold_buffers {} {
+  set pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver ne "" && [string match hold* [$driver getName]]} {
+        incr pins
+      }
+    }
+  }
+  puts "clock: $pins macro input pins behind hold buffers"
+}
+
+# Registers that time against ports leave their leaf for a buffer of their own on the net that
+# drives that leaf, which spares them the leaf's load and its wire to far sinks.
+proc hang_on_own_leaves {insts master} {
+  set by_leaf {}
+  foreach inst $insts {
+    set iterm [$inst findITerm CLK]
+    dict lappend by_leaf [[$iterm getNet] getName] $iterm
+  }
+  set count 0
+  dict for {leaf_name iterms} $by_leaf {
+    set leaf [net_driver [[ord::get_db_block] findNet $leaf_name]]
+    set parent [[$leaf findITerm A] getNet]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set cell [clock_cell $master port_clock_leaf_$count $parent [expr {$x / [llength $iterms]}] \
+      [expr {$y / [llength $iterms]}]]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect [[$cell findITerm Y] getNet]
+    }
+    incr count
+  }
+  puts "clock: [llength $insts] port registers on $count leaves of their own"
+}
+
+# the registers of the regions whose names match a pattern
+proc region_registers {pattern} {
+  set registers {}
+  foreach group [[ord::get_db_block] getGroups] {
+    if {![string match $pattern [$group getName]]} {
+      continue
+    }
+    foreach inst [$group getInsts] {
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
 }

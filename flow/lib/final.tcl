@@ -19,6 +19,7 @@ report_corner_timing {slow fast}
 report_clock_latency
 report_clock_skew
 report_macro_clock_lead {slow fast}
+report_macro_hold_buffers
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
 report_cell_count

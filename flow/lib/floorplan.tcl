@@ -225,3 +225,139 @@ proc check_all_pins_placed {} {
     error "ports without a place: $missing"
   }
 }
+
+# routing keep-out on one layer along the pin edge of each macro, depth um inside and half that outside
+proc block_pin_edge_vias {macros layer depth} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set pin_x ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set pin_x [[$iterm getBBox] xMin]
+        break
+      }
+    }
+    if {$pin_x eq ""} {
+      continue
+    }
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set x0 [expr {[$box xMin] - [dbu [expr {$depth / 2.0}]]}]
+      set x1 [expr {[$box xMin] + [dbu $depth]}]
+    } else {
+      set x0 [expr {[$box xMax] - [dbu $depth]}]
+      set x1 [expr {[$box xMax] + [dbu [expr {$depth / 2.0}]]}]
+    }
+    odb::dbObstruction_create $block $tech_layer $x0 [$box yMin] $x1 [$box yMax]
+  }
+  puts "floorplan: $layer kept [format %.3f $depth] um clear of the pin edge of [llength $macros] macros"
+}
+
+# Cells whose names match a pattern go into a region between the pins of the macros that drive
+# them, inset by the halo: the channel that those macros face.
+proc place_beside_macro_pins {name pattern halo} {
+  set block [ord::get_db_block]
+  set members {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    lappend members $inst
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getInst] isBlock] && [$driver getInst] ni $macros} {
+          lappend macros [$driver getInst]
+        }
+      }
+    }
+  }
+  if {[llength $members] == 0 || [llength $macros] == 0} {
+    error "no cells of $pattern read a macro"
+  }
+
+  set x0 inf
+  set x1 -inf
+  set y0 inf
+  set y1 -inf
+  foreach macro $macros {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        break
+      }
+    }
+    set x0 [expr {min($x0, $pin_x)}]
+    set x1 [expr {max($x1, $pin_x)}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set inset [dbu $halo]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {int($x0) + $inset}] [expr {int($y0)}] [expr {int($x1) - $inset}] [expr {int($y1)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d cells of %s between the pins of %d macros, %.2f to %.2f um across" \
+    [llength $members] $pattern [llength $macros] [microns [expr {$x0 + $inset}]] [microns [expr {$x1 - $inset}]]]
+}
+
+# Output ports keep their registers, and the cells between, in a region that reaches some um
+# around their pins.
+proc place_at_port_pins {name ports reach} {
+  set block [ord::get_db_block]
+  set members {}
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+
+    # back from the port through buffers and inverters to the register
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || $driver in $members} {
+        break
+      }
+      lappend members $driver
+      if {[[$driver getMaster] isSequential]} {
+        break
+      }
+      set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+
+  set core [$block getCoreArea]
+  set margin [dbu $reach]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {max([$core xMin], int($x0) - $margin)}] [expr {max([$core yMin], int($y0) - $margin)}] \
+    [expr {min([$core xMax], int($x1) + $margin)}] [expr {min([$core yMax], int($y1) + $margin)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "floorplan: [llength $members] cells of [llength $ports] ports kept within [format %.1f $reach] um of their pins"
+}

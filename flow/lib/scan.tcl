@@ -37,8 +37,12 @@ proc scan_swap_flops {} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
     set inst_name [$inst getName]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $twin $inst_name]
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     dict for {pin net} $nets {
       if {$net ne "NULL"} {
         [$scan_inst findITerm $pin] connect $net
