@@ -121,9 +121,11 @@ their record under ``runs/``. A run that does not exist yet is marked planned.
        the fast one and leaves about 0 ps of hold at the SRAM address pins.
      - minor
      - The lead is set so that hold at every SRAM input passes at the fast
-       corner with 10 ps to spare, about 45 ps there and 85 ps at the slow
-       corner.
-     - ``runs/flat-hold`` (planned)
+       corner with 10 ps to spare. Each SRAM gets its own clock buffer, hung
+       early enough in the tree, and the counter's two ends get their own
+       branches.
+     - ``runs/partitions-route.rst``, and the SRAM hold report of
+       ``make check-flat``
    * - SR-1
      - Rule 40 of stage 2 is cleared and installed again. The clear left a
        threshold of 0, so the first 64-byte packet makes window_bytes exceed it

@@ -399,6 +399,17 @@ which gives a lead of about 85 ps at the slow corner. The read paths gain those
 85 ps, and the address and data paths into the SRAMs, which start at registers
 beside them, lose them. The counter's SRAMs get the same lead.
 
+In layout each SRAM clock pin is taken off the register tree before the tree is
+built and given its own buffer, hung where the lead leaves 10 ps of hold at the
+fast corner. The launch paths came out at about 55 ps, not 28 ps, so in the
+match partition the SRAMs hang on level 2 of the four-level tree, a lead of 20
+to 57 ps at the slow corner. The counter's register files stand at the east and
+west ends, far from the clock pin, so the counter's clock pin sits near the
+middle of its north edge and each end has its own buffered branch from the
+port, with one SLVT leaf buffer per register file. Its lead is 97 to 105 ps at
+the slow corner and 52 to 58 ps at the fast one, and the register insertion is
+253 ps (``runs/partitions-route.rst``).
+
 Clock gates, always through ``clock_gate`` with ``scan_en`` as test enable,
 serve the staging and configuration registers, the rule-enable and burst-flag
 registers, and the queue storage.
