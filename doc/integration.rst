@@ -88,8 +88,16 @@ are given in the interface specification (Top-level ports).
      - north
      - ``ring_clk``
      - 1.8 ns in and out
-   * - ``scan_en``, ``scan_in[123:0]``, ``scan_out[123:0]``
+   * - ``scan_en``
      - south
+     -
+     - 40% of the clock period
+   * - ``scan_in`` and ``scan_out`` [5:0], [23:12], [47:36]
+     - west
+     -
+     - 40% of the clock period
+   * - ``scan_in`` and ``scan_out`` [11:6], [35:24], [123:48]
+     - east
      -
      - 40% of the clock period
 

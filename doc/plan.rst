@@ -540,8 +540,11 @@ them, facing the counter. The counter is placed in the middle of the band with
 pins on its north and south edges. The top logic fills the band on either side
 of it. The skid buffer, issue register, length line and reset synchronizer stand
 at the west end, and the config hub, ring node, merge and ``act_*`` register at
-the east end. Ring, tick and scan wires run north and south on M7 over the
-partitions into the band ends.
+the east end. Ring and tick wires run south on M7 over ``u_match1`` into the
+east band end, and ``scan_en`` comes north up the split between the south pair.
+The scan data ports stand on the west and east edges of the band, those of a
+partition at the height of the gap that holds its scan pins, so that every scan
+data wire runs through rows where it can be repeated.
 
 The gaps above and below the counter are the only east-west routes past it,
 because the partitions own M1 to M6 and M7 runs vertically. A gap of 11.88 um

@@ -168,7 +168,6 @@ foreach keepout $channel_keepouts {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# top ports: parser and results on M4 and M6 at the band ends
 proc edge_pins {patterns} {
   set pins {}
   foreach pattern $patterns {
@@ -176,13 +175,95 @@ proc edge_pins {patterns} {
   }
   return $pins
 }
-set band [format "%.3f-%.3f" [microns $band_y0] [microns $band_y1]]
-set_io_pin_constraint -pin_names [edge_pins $port_edge(left)] -region left:$band
-set_io_pin_constraint -pin_names [edge_pins $port_edge(right)] -region right:$band
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# centre of the partition pin that a port's net reaches, or nothing for the top's own ports
+proc block_pin {port} {
+  set net [[$::block findBTerm $port] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      return [box_centre [$iterm getBBox]]
+    }
+  }
+  return ""
+}
+
+proc module_flops {prefixes} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      foreach prefix $prefixes {
+        if {[string match $prefix.* [$inst getName]]} {
+          incr count
+          break
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Scan ports of the partitions stand at the west or east end of the gap that holds their pins,
+# on the side of the die middle where the pin lies, so that each wire runs along the gap and
+# through the band end, whose rows take its repeaters. Over a partition no repeater can stand.
+set counter_y1 [expr {$counter_y + $counter_h}]
+set band_middle [expr {($band_y0 + $band_y1) / 2}]
+foreach side {left right} {
+  foreach gap {north south} {
+    set gap_ports($side,$gap) {}
+  }
+  set band_ports($side) [edge_pins $port_edge($side)]
+}
+set top_chains {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  set pin [block_pin "scan_in\[$chain\]"]
+  if {$pin eq ""} {
+    lappend top_chains $chain
+    continue
+  }
+  lassign $pin x y
+  set side [expr {$x < $die_w / 2 ? "left" : "right"}]
+  set gap [expr {$y > $band_middle ? "north" : "south"}]
+  lappend gap_ports($side,$gap) {*}[get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
+}
+
+# The top's own chains stand at the band end that holds their flops: clk chains in proportion to
+# the flops of each end, ring_clk chains at the east end beside the ring node.
+set all_flops [module_flops *]
+set ring_flops [module_flops $band_ring_modules]
+set ring_chains [expr {max(1, round([llength $top_chains] * double($ring_flops) / $all_flops))}]
+set clock_chains [lrange $top_chains 0 end-$ring_chains]
+set west_chains [expr {round([llength $clock_chains] * double([module_flops $band_west_modules]) / ($all_flops - $ring_flops))}]
+foreach chain $top_chains {
+  set side [expr {[lsearch $clock_chains $chain] >= 0 && [lsearch $clock_chains $chain] < $west_chains ? "left" : "right"}]
+  lappend band_ports($side) {*}[get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
+}
+
+# parser, results and the top's chains beside the counter; partition chains at the gap heights
+set middle [format "%.3f-%.3f" [microns $counter_y] [microns $counter_y1]]
+set north [format "%.3f-%.3f" [microns $counter_y1] [microns $band_y1]]
+set south [format "%.3f-%.3f" [microns $band_y0] [microns $counter_y]]
+foreach side {left right} {
+  set_io_pin_constraint -pin_names $band_ports($side) -region $side:$middle
+  foreach gap {north south} {
+    if {[llength $gap_ports($side,$gap)] > 0} {
+      set_io_pin_constraint -pin_names $gap_ports($side,$gap) -region $side:[set $gap]
+    }
+  }
+  puts [format "ports %s: %d beside the counter, %d at the north gap, %d at the south gap" $side \
+    [llength $band_ports($side)] [llength $gap_ports($side,north)] [llength $gap_ports($side,south)]]
+}
 place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude bottom:* \
   -corner_avoidance 2.0 -min_distance 0.128
 
-# ring, tick and scan on M7, which the partitions leave free, spread over tracks clear of the straps
+# ring, tick and the scan enable on M7, which the partitions leave free, spread over tracks clear of the straps
 # Tracks clear of the straps by a global routing cell as well, since the global router counts no
 # track in a cell that a strap crosses, and a wire from a pin there jogs over a partition, where
 # no horizontal track is free.
@@ -250,116 +331,18 @@ proc port_names {patterns} {
   return [lsort -dictionary $names]
 }
 
-# ring and tick straight above the east band end
-spread_pins [port_names $port_edge(top)] top $east_x0 $die_w
+# Ring and tick straight above the east band end, over u_match1 only: above the east margin the
+# router takes M5, whose 200 um wires missed the slew limit at sign-off.
+spread_pins [port_names $port_edge(top)] top $east_x0 [expr {$east_x + $match_w}]
 
-# Scan ports stand on the south edge below what they serve, so that each wire runs straight down on
-# M7: a partition's chain below its own pin, the top's own chains below the band end that holds their
-# flops, in proportion to the flops of each end, and the enable below the split between the south pair.
-proc block_pin_x {port} {
-  set net [[$::block findBTerm $port] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isBlock]} {
-      lassign [box_centre [$iterm getBBox]] x y
-      return $x
-    }
-  }
-  return ""
+# the scan enable below the split between the south pair, which its tree reaches first
+set split_x [expr {$west_x + $match_w + ($east_x - $west_x - $match_w) / 2}]
+set split_tracks [free_tracks M7 [expr {$split_x - [dbu 3.0]}] [expr {$split_x + [dbu 3.0]}]]
+if {[llength $split_tracks] == 0} {
+  error "no free M7 track for scan_en below the split"
 }
-
-proc box_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc module_flops {prefixes} {
-  set count 0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock]} {
-      foreach prefix $prefixes {
-        if {[string match $prefix.* [$inst getName]]} {
-          incr count
-          break
-        }
-      }
-    }
-  }
-  return $count
-}
-
-set top_chains {}
-for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
-  if {[block_pin_x "scan_in\[$chain\]"] eq ""} {
-    lappend top_chains $chain
-  }
-}
-set all_flops [module_flops *]
-set west_chains [expr {round([llength $top_chains] * double([module_flops $band_west_modules]) / $all_flops)}]
-set targets {}
-set index 0
-foreach chain $top_chains {
-  # over the pairs, on M7, and not in the edge margins, whose low layers would take the wires
-  if {$index < $west_chains} {
-    set x0 [expr {$west_x + [dbu $port_edge_clearance]}]
-    set x [expr {$x0 + ($west_x1 - $x0) * ($index + 0.5) / $west_chains}]
-  } else {
-    set x1 [expr {$east_x + $match_w - [dbu $port_edge_clearance]}]
-    set x [expr {$east_x0 + ($x1 - $east_x0) * ($index - $west_chains + 0.5) / ([llength $top_chains] - $west_chains)}]
-  }
-  lappend targets [list "scan_in\[$chain\]" $x] [list "scan_out\[$chain\]" $x]
-  incr index
-}
-foreach port [port_names {scan_in* scan_out*}] {
-  set x [block_pin_x $port]
-  if {$x ne ""} {
-    lappend targets [list $port $x]
-  }
-}
-lappend targets [list scan_en [expr {$west_x + $match_w + ($east_x - $west_x - $match_w) / 2}]]
-
-# Each pin takes the free M7 track nearest its target, since a wire that must jog over a partition
-# finds no horizontal track there. Pins that want one track are pooled and spread around it, as
-# little as they can be: adjacent violators on the targets less the spacing of their rank. Two
-# tracks apart, a global routing cell holds four pins, within its six free tracks.
-set pin_pitch [expr {$scan_pin_tracks * [[[$block getTech] findLayer M7] getPitch]}]
-set targets [lsort -real -index 1 $targets]
-set pools {}
-set rank 0
-foreach target $targets {
-  set pool [list [expr {[lindex $target 1] - $rank * $pin_pitch}] 1]
-  while {[llength $pools] > 0 && [lindex $pools end 0] >= [lindex $pool 0]} {
-    lassign [lindex $pools end] mean count
-    set total [expr {$count + [lindex $pool 1]}]
-    set pool [list [expr {($mean * $count + [lindex $pool 0] * [lindex $pool 1]) / $total}] $total]
-    set pools [lreplace $pools end end]
-  }
-  lappend pools $pool
-  incr rank
-}
-set tracks [free_tracks M7 [dbu 1.0] [expr {$die_w - [dbu 1.0]}]]
-set rank 0
-set last -inf
-set track 0
-foreach pool $pools {
-  lassign $pool mean count
-  for {set member 0} {$member < $count} {incr member} {
-    set want [expr {max($mean + $rank * $pin_pitch, $last + $pin_pitch)}]
-    while {$track < [llength $tracks] - 1 && [lindex $tracks $track] < $want} {
-      incr track
-    }
-    set x [lindex $tracks $track]
-    if {$x < $want} {
-      error "the scan ports do not fit on the south edge"
-    }
-    place_pin -pin_name [lindex $targets $rank 0] -layer M7 -location [list [microns $x] 0] \
-      -pin_size {0.032 0.4} -force_to_die_boundary -placed_status
-    set last $x
-    incr rank
-  }
-}
+place_pin -pin_name scan_en -layer M7 -location [list [microns [lindex $split_tracks [expr {[llength $split_tracks] / 2}]]] 0] \
+  -pin_size {0.032 0.4} -force_to_die_boundary -placed_status
 
 report_design_area
 save_stage

@@ -88,7 +88,6 @@ set slot(u_counter) {band centre R0}
 # routing and port buffer strips along the north and south edges
 set edge_strip 4.32
 set port_buffer_inset 1.0
-set port_edge_clearance 5.0
 
 # top cells keep this far from the counter at the band ends
 set band_keepout 2.0
@@ -99,15 +98,13 @@ set tap_distance 25
 set port_edge(left) {clk rst_n hdr_*}
 set port_edge(right) {act_*}
 set port_edge(top) {ring_* tick}
-set port_edge(bottom) {scan_*}
 
-# scan ports on the south edge stand this many M7 tracks apart, and M7 pins keep a global
-# routing cell clear of the straps
-set scan_pin_tracks 2
+# M7 pins keep a global routing cell clear of the straps
 set pin_strap_clearance 0.6
 
 # modules placed at the west band end, next to the parser ports; the rest go east
 set band_west_modules {u_ingress u_length_line}
+set band_ring_modules {u_ring_node}
 
 # power grid: rails and M5/M6 straps in the band, M7 to M9 over the whole top
 set pdn_strap_pitch 10.8
