@@ -1,0 +1,69 @@
+acl_match, whole sign-off
+=========================
+
+Run: ``signoff run signoff/acl_match.toml -j 4`` on the layout of
+``runs/partitions-fixes.rst`` (committed flow at ``74ada03``, constraints at
+``b65af47``), 35 minutes.
+
+Every check passed except mutants and record. The other FAIL lines of the run
+came only from pending rows under which nothing failed any more; those rows
+were removed after the run. The record check wants a row in
+``runs/signoff.csv``, which a run with ``--record`` writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30
+
+   * - Figure
+     - Value
+   * - placed cells
+     - 10,561
+   * - die
+     - 169.452 x 203.580 um
+   * - utilization
+     - 53.1%
+   * - setup slack, func, SS
+     - +58.8 ps
+   * - hold slack, func, FF
+     - +11.1 ps
+   * - setup slack, shift, SS
+     - +5,440 ps
+   * - clock latency, skew, port skew
+     - 248 ps, 34.7 ps, 20.3 ps
+   * - clock slew at the registers (typical)
+     - 23.7 ps
+   * - static IR drop (limit 0.5%)
+     - 0.245%
+   * - power in the workload
+     - 65.8 mW, of which 62.5 mW in the SRAMs
+   * - DRC, router violations
+     - 0, 0
+   * - RTL lines and branches covered
+     - 100%, 100%
+   * - mutants caught, all and control
+     - 17 of 30 (56.7%), 11 of 20 (55%)
+
+Report lines::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  design       14 of 14 items passed, 49 s
+    PASS  lvs          7 of 7 items passed, 153 s
+    PASS  grid         7 of 7 items passed, 504 s
+    PASS  electrical   13 of 13 items passed, 572 s
+    PASS  corners      11 of 11 items passed, 574 s
+    PASS  slack        36 of 36 items passed, 574 s
+    PASS  placement    4 of 4 items passed, 577 s
+    PASS  clocks       10 of 10 items passed, 704 s
+    PASS  exceptions   3 of 3 items passed, 704 s
+    PASS  constrained  19 of 19 items passed, 704 s
+    PASS  sdc          20 of 20 items passed, 705 s
+    PASS  macros       11 of 11 items passed, 1122 s
+    PASS  routing      6 of 6 items passed, 1432 s
+    PASS  bench        14 of 14 items passed, 1478 s
+    PASS  drc          3 of 3 items passed, 1867 s
+    OPEN  mutants      0 of 2 items passed, 2035 s
+
+The surviving mutants sit in the per-rule burst-flag bits, the config
+read-back and the partial AND of high rule indexes. They need better bench runs
+and stand in the pending list.
