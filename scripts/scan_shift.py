@@ -170,7 +170,7 @@ def parse_netlist(path, modules):
 
 
 class Tracer:
-    def __init__(self, modules, buffer_depth=8):
+    def __init__(self, modules, buffer_depth=32):
         self.modules = modules
         self.buffer_depth = buffer_depth
         self.loads = {}
