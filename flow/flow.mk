@@ -102,13 +102,13 @@ $(FLOW_BUILD)/$(1)/views.sdc: $$(SDC_$(1))
 	mkdir -p $$(@D)
 	grep -v set_driving_cell $$< > $$@
 
-$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_slow.lib &: $(call flow_view_inputs,$(1))
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_slow.lib $(FLOW_BUILD)/$(1)/$(1)_slow.clock &: $(call flow_view_inputs,$(1))
 	$$(call flow_view,$(1),slow,VIEW_LEF=$(FLOW_BUILD)/$(1)/$(1).lef)
 
-$(FLOW_BUILD)/$(1)/$(1)_typical.lib: $(call flow_view_inputs,$(1))
+$(FLOW_BUILD)/$(1)/$(1)_typical.lib $(FLOW_BUILD)/$(1)/$(1)_typical.clock &: $(call flow_view_inputs,$(1))
 	$$(call flow_view,$(1),typical)
 
-$(FLOW_BUILD)/$(1)/$(1)_fast.lib: $(call flow_view_inputs,$(1))
+$(FLOW_BUILD)/$(1)/$(1)_fast.lib $(FLOW_BUILD)/$(1)/$(1)_fast.clock &: $(call flow_view_inputs,$(1))
 	$$(call flow_view,$(1),fast)
 
 $(FLOW_BUILD)/$(1)/6_final.png: $(FLOW_BUILD)/$(1)/6_final.odb flow/lib/picture.tcl

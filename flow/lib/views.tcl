@@ -13,6 +13,13 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 }
 report_clock_latency
 
+# The top's port timing needs the whole chip's mean clock arrival, so the registers' count and
+# mean arrival from the clk pin go beside the timing view.
+set registers [llength [get_cells -quiet -filter "ref_name !~ fake*" [all_registers -clock clk -edge_triggered]]]
+set summary [open [file rootname $::env(VIEW_LIB)].clock w]
+puts $summary [format "registers %d mean_arrival %.1f" $registers [mean_clock_arrival clk $::env(CORNER)]]
+close $summary
+
 write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) -cell_name $::env(LEVEL) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

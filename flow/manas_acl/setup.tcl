@@ -123,6 +123,11 @@ set scan_first_stage_pattern {*meta*}
 # hold spare at the fast corner
 set hold_margin 10.0
 
+# routed ECO: a delay cell of about 35 ps at the slow corner, and the setup slack that must remain
+set eco_delay_buffer BUFx2_ASAP7_75t_R
+set eco_setup_reserve 60.0
+set eco_rounds 4
+
 # global route, and the margins of its repair
 set route_adjustment 0.25
 set repair_slew_margin 35

@@ -5,7 +5,7 @@ TOP = $(FLOW_BUILD)/manas_acl
 # change, so that a partition written again during a run of the top leaves that run whole.
 TOP_VIEW_DIR = $(TOP)/views
 TOP_VIEWS ?= $(foreach part,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(part).lef \
-	$(foreach corner,slow fast,$(TOP_VIEW_DIR)/$(part)_$(corner).lib))
+	$(foreach corner,slow fast,$(TOP_VIEW_DIR)/$(part)_$(corner).lib $(TOP_VIEW_DIR)/$(part)_$(corner).clock))
 export MATCH_VIEWS = $(abspath $(TOP_VIEW_DIR))
 export COUNTER_VIEWS = $(abspath $(TOP_VIEW_DIR))
 $(TOP_VIEW_DIR)/%: $(FLOW_BUILD)/acl_match/% flow-force
@@ -49,8 +49,9 @@ $(TOP)/flow.sdc: $(SDC_manas_acl)
 $(eval $(call flow_stage,manas_acl,4_cts,$(TOP)/3_place.odb,flow/manas_acl/clock.tcl,flow/lib/clock.tcl flow/manas_acl/balance.tcl,$(TOP)/flow.sdc))
 $(eval $(call flow_stage,manas_acl,5_1_grt,$(TOP)/4_cts.odb,flow/manas_acl/global_route.tcl,flow/lib/clock.tcl flow/manas_acl/balance.tcl,$(TOP)/flow.sdc))
 $(eval $(call flow_stage,manas_acl,5_2_drt,$(TOP)/5_1_grt.odb,flow/lib/detail_route.tcl,,$(TOP)/flow.sdc))
-$(eval $(call flow_stage,manas_acl,5_3_fill,$(TOP)/5_2_drt.odb,flow/lib/fill.tcl))
-$(eval $(call flow_stage,manas_acl,6_final,$(TOP)/5_3_fill.odb,flow/manas_acl/final.tcl,flow/lib/clock.tcl flow/manas_acl/balance.tcl,$(TOP)/flow.sdc))
+$(eval $(call flow_stage,manas_acl,5_3_eco,$(TOP)/5_2_drt.odb,flow/manas_acl/eco.tcl,flow/lib/clock.tcl flow/lib/scan.tcl flow/manas_acl/port_hold.tcl,$(TOP)/flow.sdc))
+$(eval $(call flow_stage,manas_acl,5_4_fill,$(TOP)/5_3_eco.odb,flow/lib/fill.tcl))
+$(eval $(call flow_stage,manas_acl,6_final,$(TOP)/5_4_fill.odb,flow/manas_acl/final.tcl,flow/lib/clock.tcl flow/manas_acl/balance.tcl,$(TOP)/flow.sdc))
 
 $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
@@ -77,7 +78,7 @@ $(TOP)/power_sources.toml: $(TOP)/6_final.odb flow/manas_acl/bumps.tcl
 	  > $(TOP)/bumps.log 2>&1 || { tail -n 20 $(TOP)/bumps.log; exit 1; }
 
 .PHONY: manas_acl-floorplan manas_acl-place manas_acl-picture manas_acl-check-channels manas_acl-cts \
-	manas_acl-grt manas_acl-route manas_acl-final manas_acl-gds manas_acl-sources
+	manas_acl-grt manas_acl-route manas_acl-eco manas_acl-final manas_acl-gds manas_acl-sources
 manas_acl-floorplan: $(TOP)/2_floorplan.odb
 manas_acl-place: $(TOP)/3_place.odb
 manas_acl-picture: $(TOP)/3_place.png
@@ -86,6 +87,7 @@ manas_acl-picture: $(TOP)/3_place.png
 manas_acl-cts: $(TOP)/4_cts.odb
 manas_acl-grt: $(TOP)/5_1_grt.odb
 manas_acl-route: $(TOP)/5_2_drt.odb
+manas_acl-eco: $(TOP)/5_3_eco.odb
 manas_acl-final: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/power_sources.toml
 manas_acl-gds: $(TOP)/6_final.gds
 manas_acl-sources: $(TOP)/power_sources.toml
