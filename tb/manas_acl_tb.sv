@@ -877,6 +877,8 @@ module manas_acl_tb;
   // tests
 
   task automatic start_common();
+    // flops start in any state, so the design's assertions wait until the reset has reached every unit
+    $assertoff;
     rst_n = 0;
     ring_rst_n = 0;
     nodes_rst_n = 0;
@@ -890,6 +892,7 @@ module manas_acl_tb;
     master_sof = 0;
     master_data = '0;
     repeat (20) @(negedge clk);
+    $asserton;
     #(0.2 * period_ns);
     rst_n = 1;
     ring_rst_n = 1;
