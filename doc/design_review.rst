@@ -9,7 +9,7 @@ the plan and the interface specification.
 
 Testbench runs are named by their ``+test`` argument, and ``crossing_latency`` is
 the assertion on the crossing latency at ``act_*``. Layout runs are named by
-their record under ``runs/``. A run that does not exist yet is marked planned.
+their record under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,8 @@ their record under ``runs/``. A run that does not exist yet is marked planned.
      - serious
      - The counter is estimated at about 32,000 cells and given a 197 x 99 um
        outline at 54%.
-     - ``runs/acl_counter-place`` (planned)
+     - ``runs/acl_counter-place.rst`` (55.9% placed against the outline),
+       ``runs/acl_counter-signoff.rst`` (57.6% routed)
    * - DR-10
      - East-west top wires past the counter run only in the gaps beside it. As
        first drawn, header, results, ring and scan needed 77 to 88% of their M4
@@ -99,7 +100,8 @@ their record under ``runs/``. A run that does not exist yet is marked planned.
      - Header pins at the west end of the match pin edge and result pins at the
        east end. Ring, tick and scan run on M7 over the partitions. Each gap is
        budgeted at 65% of its M4 and M6 tracks.
-     - ``runs/manas_acl-groute`` (planned)
+     - ``runs/manas_acl-route.rst`` and ``runs/manas_acl-scanfix.rst`` (the
+       gaps at 47.0% and 32.9%, no overflow)
    * - DR-11
      - Counted to the ``act_*`` register of the first packet with the burst
        action, the crossing latency was 13 cycles against 12.
@@ -114,8 +116,8 @@ their record under ``runs/``. A run that does not exist yet is marked planned.
      - serious
      - Shares of 1.5% for the top and 0.5% for each partition, several source
        points per bump, and wider M8 and M9 straps over the counter.
-     - ``runs/manas_acl-ir``, ``runs/acl_match-ir``, ``runs/acl_counter-ir``
-       (planned)
+     - ``runs/manas_acl-signoff.rst`` (bump sources), ``runs/acl_match-signoff.rst``,
+       ``runs/acl_counter-signoff.rst``
    * - DR-13
      - A 60 ps SRAM clock lead set at the slow corner shrinks to about 32 ps at
        the fast one and leaves about 0 ps of hold at the SRAM address pins.
@@ -124,8 +126,8 @@ their record under ``runs/``. A run that does not exist yet is marked planned.
        corner with 10 ps to spare. Each SRAM gets its own clock buffer, hung
        early enough in the tree, and the counter's two ends get their own
        branches.
-     - ``runs/partitions-route.rst``, and the SRAM hold report of
-       ``make check-flat``
+     - ``runs/partitions-fixes.rst``, and the flat SRAM hold at all 60 SRAMs
+       in ``runs/manas_acl-eco.rst`` (``make check-flat``)
    * - SR-1
      - Rule 40 of stage 2 is cleared and installed again. The clear left a
        threshold of 0, so the first 64-byte packet makes window_bytes exceed it
@@ -159,7 +161,7 @@ their record under ``runs/``. A run that does not exist yet is marked planned.
      - Results of ``u_match0`` and ``u_match2`` pass through a register in
        ``acl_counter``, and the configuration ports are nibble-serial. The
        recount in the plan (Floorplan) gives at most 64% of the tracks.
-     - ``runs/manas_acl-groute`` (planned)
+     - ``runs/manas_acl-scanfix.rst`` (47.0% north, 32.9% south)
    * - SR-5
      - A threshold write arrives in the first cycles after a core reset and is
        answered. The reset walk then reaches that entry and writes the all-ones

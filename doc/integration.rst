@@ -24,7 +24,10 @@ of the top, and the partitions' views serve a hierarchical timing run.
    * - LEF
      - Abstract of each level, with pins, obstructions and supply pins.
    * - Liberty
-     - Timing view of each level at the slow, typical and fast corners.
+     - Timing view of each level at the slow, typical and fast corners, each
+       written in a session with that corner alone. Beside each partition's
+       view, a one-line summary gives its register count and their mean clock
+       arrival from the ``clk`` pin at that corner.
    * - netlist
      - Verilog netlist of each level after routing, with the scan chains
        stitched.
@@ -40,7 +43,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 Outline and layers
 ------------------
 
-The block is a rectangle of 364.7 um by 545.8 um, taller than wide, and is
+The block is a rectangle of 366.660 um by 549.990 um, taller than wide, and is
 placed unrotated so that its pins face the edges listed below. It uses M1 to M7
 for signals and M7 to M9 for power, and obstructs every layer over its whole
 area. Chip wires reach only its edge pins.
@@ -51,7 +54,8 @@ Pins and edges
 
 Each pin is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load, and the
 chip must drive and load it no worse. Delays are the time the chip may use
-outside the block, from the mean clock arrival inside it. The port functions
+outside the block, from the mean clock arrival of all registers inside it,
+those of the partitions included. The port functions
 are given in the interface specification (Top-level ports).
 
 .. list-table::

@@ -616,6 +616,45 @@ near the update pins, and four banks stand at each of the east and west ends,
 each with its two SRAMs facing the bank's read-modify-write logic. The flip
 queues stand by the flip pins of their stage.
 
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen at commit ``31ffee7``, the last commit that changed ``rtl/``
+or ``models/``. From then on an RTL change needs a reason from a report, a
+review or a failing test. The outlines below were fixed from the placed cell
+area of that RTL and are the ones that every later run uses.
+
+.. list-table:: Fixed outlines
+   :header-rows: 1
+   :widths: 22 26 18 16 18
+
+   * - Level
+     - Width x height
+     - Area
+     - Aspect
+     - Utilization
+   * - ``acl_match``
+     - 169.452 x 203.580 um
+     - 34,497 um\ :sup:`2`
+     - 1.20 : 1
+     - 53.1% (target 52%)
+   * - ``acl_counter``
+     - 220.482 x 110.430 um
+     - 24,348 um\ :sup:`2`
+     - 2.00 : 1
+     - 55.9% placed (target 54%)
+   * - ``manas_acl``
+     - 366.660 x 549.990 um
+     - 201,659 um\ :sup:`2`
+     - 1.50 : 1
+     - channels 11.880 to 11.988 um (limit 12)
+
+The match partition is smaller than the plan's 176.4 x 211.7 um because its
+cell area came out at about 1,600 um\ :sup:`2` instead of 3,150. The
+counter is larger than the plan's 197.1 x 98.6 um because its queues and
+read-modify-write logic came out at about 9,000 um\ :sup:`2` instead of 6,000
+(DR-9). The top follows from the partitions and the channels.
+
 
 Power
 -----
