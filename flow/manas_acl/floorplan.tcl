@@ -147,13 +147,14 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# M5 and M6 straps stay out of the channels, whose tracks the header and results need
+# M5 and M6 straps stay out of the splits between the pairs, which hold no rows. The gaps beside
+# the counter keep them: their rows hold the clock taps and repeaters, and rails fed only from the
+# band ends dropped 20% of the supply in the middle of a gap.
 set channel_keepouts {}
 foreach layer {M5 M6} {
   set tech_layer [[$block getTech] findLayer $layer]
   foreach box [list [list [expr {$west_x + $match_w}] 0 $east_x $band_y0] \
-    [list [expr {$west_x + $match_w}] $band_y1 $east_x $die_h] \
-    [list $west_x1 $band_y0 $east_x0 $band_y1]] {
+    [list [expr {$west_x + $match_w}] $band_y1 $east_x $die_h]] {
     lappend channel_keepouts [odb::dbObstruction_create $block $tech_layer {*}$box]
   }
 }
