@@ -48,6 +48,7 @@
       "+test=install",
       "+test=read_race",
       "+test=burst",
+      "+test=flags",
       "+test=idle_windows",
       "+test=core_reset",
       "+test=ring_reset",

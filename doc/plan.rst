@@ -749,7 +749,8 @@ written from the specification.
    * - ``same_rule``
      - Back-to-back hits on one rule.
    * - ``bank_stall``
-     - Bank conflicts up to the stall.
+     - Bank conflicts up to the stall, then flips in every stage with a close
+       every three ticks, and a quiet window in which every rule must burst.
    * - ``install``
      - Installs and rule clears during traffic, and the reinstall of a flipped
        rule.
@@ -757,16 +758,25 @@ written from the specification.
      - Counter reads racing updates to the same entry.
    * - ``burst``
      - Threshold crossings, a threshold lowered below the bytes counted, window
-       closes with flips in flight, and old-window state.
+       closes with flips in flight, a second window length, and old-window
+       bytes across a close in every bank.
+   * - ``flags``
+     - 128 rules a stage at every place of every burst-flag group, each index
+       in two stages. Half of them cross their threshold in each of two
+       windows, every rule's action is checked after each, then a core reset
+       clears every flag, and every register is written and read back.
    * - ``idle_windows``
      - A rule idle over many windows.
    * - ``core_reset``
      - Core reset alone in mid-traffic, an access in the first cycle after it,
-       a request pending across it, and a short reset pulse.
+       a request pending across it, a short reset pulse, and a threshold write
+       during the reset walk.
    * - ``ring_reset``
      - Ring reset alone in mid-traffic with a read pending.
    * - ``ring_chain``
-     - Frames through a chain of nodes, with responses between passing frames.
+     - Frames through a chain of nodes, with responses between passing frames,
+       on a ring clock of 4.3 ns so that the crossings meet the core clock at
+       every phase.
 
 The assertion ``crossing_latency`` at ``act_*`` checks the crossing latency in
 every run.

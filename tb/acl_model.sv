@@ -527,7 +527,8 @@ package acl_model;
       int e;
       if (window_length == 0) return;
       tick_count++;
-      if (tick_count == int'(window_length)) begin
+      // a length written below the count closes at the next tick
+      if (tick_count >= int'(window_length)) begin
         closes.push_back(edge_time);
         tick_count = 0;
         // updates that may still land this late count towards the new window too

@@ -785,7 +785,7 @@ module manas_acl_tb;
   endtask
 
   // final exact read-back of counters, once traffic has drained
-  task automatic read_counters(int count);
+  task automatic read_counters(int count, int burst_count);
     int s;
     int r;
     int hot [$];
@@ -800,7 +800,7 @@ module manas_acl_tb;
       read_register(counter_address(0, s, r), data);
       if (data != model.counter_word(s, r))
         fail($sformatf("final counter stage %0d rule %0d: %016h, expected %016h", s, r, data, model.counter_word(s, r)));
-      if (i < count / 2) read_register(counter_address(1, s, r), data);
+      if (i < burst_count) read_register(counter_address(1, s, r), data);
     end
   endtask
 
@@ -922,7 +922,7 @@ module manas_acl_tb;
 
   task automatic finish_common();
     drain();
-    read_counters(6);
+    read_counters(6, 3);
     drain();
     repeat (20) @(negedge clk);
     if (model.pending_reads.size() > 0) begin
@@ -976,7 +976,8 @@ module manas_acl_tb;
     end
     drain();
     ticks_off();
-    read_counters(10);
+    // every counter that traffic touched, so that a word corrupted in any queue place shows
+    read_counters(ENTRIES, 8);
   endtask
 
   task automatic run_same_index();
@@ -1114,6 +1115,20 @@ module manas_acl_tb;
         end
       end
     end
+
+    // every update flips in windows of three ticks, which fills the flip queues of all four stages
+    for (int s = 0; s < STAGES; s++)
+      foreach (rules.active_list[s][i]) set_threshold(s, rules.active_list[s][i], 32'(random.range(0, 300)));
+    set_window(3);
+    default_traffic();
+    all_hit = 1;
+    length_min = 64;
+    length_max = 1518;
+    congested_until = cycle + 1000000;
+    ticks_on(1);
+    traffic(600);
+    ticks_off();
+    verify_flips();
   endtask
 
   task automatic run_install();
@@ -1227,6 +1242,93 @@ module manas_acl_tb;
     while (close_at < cycle + margin) close_at += longint'(model.window_length) * tick_period;
   endtask
 
+  // single ticks from the tick lead on, until one of them closes the window
+  task automatic close_window(output longint close_at);
+    longint edge_time;
+    int closes;
+    close_at = cycle;
+    if (tick_mode != 0 || model.window_length == 0) begin
+      fail("a single close needs the periodic ticks off and a window length");
+      return;
+    end
+    closes = model.closes.size();
+    edge_time = cycle + TICK_LEAD;
+    if (tick_queue.size() > 0 && tick_queue[$] >= edge_time) edge_time = tick_queue[$] + 1;
+    while (model.closes.size() == closes) begin
+      tick_queue.push_back(edge_time);
+      model.tick(edge_time);
+      edge_time++;
+    end
+    close_at = model.closes[$];
+  endtask
+
+  // one hit on a rule when some header reaches it past the lower rules
+  task automatic plan_hit(int s, int r, int length, output bit planned);
+    planned_t p;
+    int target [STAGES];
+    for (int k = 0; k < STAGES; k++) target[k] = configured[k] ? -1 : -2;
+    target[s] = r;
+    p.valid = 1;
+    p.length = 14'(length);
+    planned = header_for_targets(target, p.header);
+    if (planned) plan.push_back(p);
+  endtask
+
+  task automatic plan_rules(int s, int list [$], int length);
+    bit planned;
+    list.shuffle();
+    foreach (list[i]) begin
+      plan_hit(s, list[i], length, planned);
+      if (!planned) fail($sformatf("no header hits stage %0d rule %0d alone", s, list[i]));
+    end
+  endtask
+
+  task automatic play_plan(int settle);
+    wait (plan.size() == 0);
+    traffic(settle);
+  endtask
+
+  // After heavy flip traffic every rule with a low threshold crosses it once more in a quiet window
+  // and must then give its burst action. A close lost or doubled in a flip queue leaves that stage's
+  // epoch apart from the counter's, so its flips are dropped and the check fails.
+  task automatic verify_flips();
+    longint close_at;
+    longint required;
+    int crossing [STAGES][$];
+    int count;
+    bit planned;
+    drain();
+    congested_until = 0;
+    traffic(350);
+    close_window(close_at);
+    wait_for_cycle(close_at + 40);
+    count = 0;
+    for (int s = 0; s < STAGES; s++) begin
+      if (!configured[s]) continue;
+      foreach (rules.active_list[s][i]) begin
+        int r;
+        r = rules.active_list[s][i];
+        if (model.threshold[s * 256 + r] < 1000) begin
+          plan_hit(s, r, 1200, planned);
+          if (planned) crossing[s].push_back(r);
+        end
+      end
+    end
+    play_plan(30);
+    required = model.burst_required;
+    for (int s = 0; s < STAGES; s++) begin
+      foreach (crossing[s][i]) begin
+        plan_hit(s, crossing[s][i], 64, planned);
+        if (planned) count++;
+      end
+    end
+    play_plan(30);
+    if (count == 0) fail("no rule left to cross its threshold after the flip traffic");
+    else if (model.burst_required - required < count)
+      fail($sformatf("%0d of %0d hits after a crossing were required to burst", model.burst_required - required, count));
+    else note($sformatf("%0d rules crossed and burst after the flip traffic", count));
+  endtask
+
   task automatic run_burst();
     int s;
     int a;
@@ -1236,6 +1338,17 @@ module manas_acl_tb;
     longint close_at;
     s = 1;
     make_rules(s, 16, 10, 20);
+    // a rule on every bank as well, for the updates made at a close
+    for (int residue = 0; residue < 8; residue++) begin
+      int r;
+      bit present;
+      present = 0;
+      foreach (rules.active_list[s][i]) if (rules.active_list[s][i] % 8 == residue) present = 1;
+      if (!present) begin
+        do r = rule_window[s] + residue + 8 * random.range(0, 7); while (r >= RULES || rules.active[s][r]);
+        rules.make_rule(random, s, r, 0, 0);
+      end
+    end
     a = choose_rule(s);
     b = choose_rule(s);
     c = choose_rule(s);
@@ -1263,6 +1376,16 @@ module manas_acl_tb;
       plan_hits(s, d, 12, 16, 1);
       plan_hits(s, d, 8, 16, 4);
       wait_for_cycle(close_at + 80);
+    end
+
+    // another window length from here on, which sets other bits of the count compare
+    ticks_off();
+    set_window(376);
+    ticks_on(2);
+    begin
+      int closes;
+      closes = model.closes.size();
+      while (model.closes.size() <= closes) @(negedge clk);
     end
 
     // threshold lowered below the bytes already counted in this window
@@ -1297,6 +1420,185 @@ module manas_acl_tb;
     focus_percent = 40;
     traffic(300);
     ticks_off();
+
+    // In each bank, a rule with old-window bytes is hit in every cycle across a close. The update made
+    // at the close starts the new window from zero, so the new window holds no more than the hits near it.
+    drain();
+    set_window(1);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int e;
+      bit planned;
+      e = -1;
+      foreach (rules.active_list[s][i]) begin
+        int r;
+        r = rules.active_list[s][i];
+        if (bank_of(s, r) == bank && r != a && r != b && r != c && r != d && rules.hittable(random, s, r)) e = r;
+      end
+      if (e < 0) begin
+        fail($sformatf("no rule of stage %0d on bank %0d for the close test", s, bank));
+        continue;
+      end
+      for (int k = 0; k < 3; k++) plan_hit(s, e, 1500, planned);
+      play_plan(20);
+      close_window(close_at);
+      for (int k = 0; k < 50; k++) plan_hit(s, e, 16, planned);
+      wait_for_cycle(close_at + 40);
+      check_register(counter_address(1, s, e));
+    end
+  endtask
+
+  // an exact key of its own, so that a header can hit each rule of the stage alone
+  task automatic make_distinct_rule(int s, int r);
+    bit clash;
+    bit same;
+    int other;
+    int tries;
+    tries = 0;
+    do begin
+      rules.make_rule(random, s, r, 0, 0);
+      clash = 0;
+      foreach (rules.active_list[s][i]) begin
+        other = rules.active_list[s][i];
+        same = other != r;
+        for (int f = 0; f < 4; f++) if (rules.value[s][other][f] != rules.value[s][r][f]) same = 0;
+        if (same) clash = 1;
+      end
+      tries++;
+    end while (clash && tries < 1000);
+    if (clash) fail($sformatf("no free key for stage %0d rule %0d", s, r));
+  endtask
+
+  // Rules of the flag run per stage: all of them, then the halves that cross in alternate windows.
+  // Stage s holds places s, 7 - s, t and 7 - t of every group of eight, with t = (s + 1) mod 4, so two
+  // stages hold every index and every index bit takes both values in each stage.
+  localparam int FLAG_EVERY = 0;
+  localparam int FLAG_EVEN = 1;
+  localparam int FLAG_ODD = 2;
+  int flag_rules [3][STAGES][$];
+
+  // every rule of every stage once, each stage alone so that its action is the merged one
+  task automatic plan_each_stage(int length);
+    for (int s = 0; s < STAGES; s++) plan_rules(s, flag_rules[FLAG_EVERY][s], length);
+  endtask
+
+  // one half of the rules hit in all four stages at once, in a shuffled order
+  task automatic plan_all_stages(int half, int length);
+    int order [STAGES][$];
+    int target [STAGES];
+    int longest;
+    planned_t p;
+    longest = 0;
+    for (int s = 0; s < STAGES; s++) begin
+      order[s] = flag_rules[half][s];
+      order[s].shuffle();
+      if (order[s].size() > longest) longest = order[s].size();
+    end
+    p.valid = 1;
+    p.length = 14'(length);
+    for (int k = 0; k < longest; k++) begin
+      for (int s = 0; s < STAGES; s++) target[s] = k < order[s].size() ? order[s][k] : -1;
+      if (header_for_targets(target, p.header)) plan.push_back(p);
+      else fail($sformatf("no header hits rules %0d, %0d, %0d and %0d", target[0], target[1], target[2], target[3]));
+    end
+  endtask
+
+  // A crossing sets the burst flag of its own rule and of no other. The crossings of all stages run
+  // together, so that flips also queue in the counter.
+  task automatic flag_window(int half);
+    longint required;
+    longint stalls;
+    int crossed;
+    plan_all_stages(half, 1500);
+    play_plan(30);
+    required = model.burst_required;
+    stalls = ready_low_cycles;
+    plan_each_stage(100);
+    play_plan(30);
+    crossed = 0;
+    for (int s = 0; s < STAGES; s++) crossed += flag_rules[half][s].size();
+    // a stall widens the model's window bands, and a burst is then allowed rather than required
+    if (ready_low_cycles != stalls) note("stall during the flag check, required bursts not counted");
+    else if (model.burst_required - required < crossed)
+      fail($sformatf("%0d of %0d crossed rules were required to burst", model.burst_required - required, crossed));
+  endtask
+
+  task automatic run_flags();
+    longint close_at;
+    for (int s = 0; s < STAGES; s++) begin
+      for (int group = 0; group < 32; group++) begin
+        for (int k = 0; k < 4; k++) begin
+          int place;
+          int r;
+          place = k < 2 ? s : (s + 1) % 4;
+          r = 8 * group + (k % 2 == 0 ? place : 7 - place);
+          if (r < RULES) begin
+            make_distinct_rule(s, r);
+            flag_rules[FLAG_EVERY][s].push_back(r);
+            if (r[0] == r[3]) flag_rules[FLAG_EVEN][s].push_back(r);
+            else flag_rules[FLAG_ODD][s].push_back(r);
+          end
+        end
+      end
+    end
+    for (int s = 0; s < STAGES; s++) begin
+      setup_stage(s);
+      foreach (flag_rules[FLAG_EVERY][s][i]) set_threshold(s, flag_rules[FLAG_EVERY][s][i], 1000);
+    end
+    default_traffic();
+    generate_mode = GENERATE_IDLE;
+
+    // every rule below its threshold, after reset
+    plan_each_stage(100);
+    play_plan(30);
+
+    // Each window flips one half of the rules, so that every unflipped rule has flipped neighbours in
+    // its own group and at its own place in other groups. The second window then flips the rest.
+    set_window(1);
+    close_window(close_at);
+    wait_for_cycle(close_at + 40);
+    flag_window(FLAG_EVEN);
+    drain();
+    close_window(close_at);
+    wait_for_cycle(close_at + 40);
+    flag_window(FLAG_ODD);
+    flag_window(FLAG_EVEN);
+
+    // a core reset clears every flag, and only enables and profiles need writing again
+    drain();
+    core_reset_checked(3.3 * period_ns);
+    for (int s = 0; s < STAGES; s++) begin
+      for (int f = 0; f < FIELDS; f++) write_register(match_address(s, 'h10 + f), 64'(rules.offset[s][f]));
+      write_enable(s, active_mask(s));
+      configured[s] = 1;
+    end
+    plan_each_stage(100);
+    play_plan(30);
+    drain();
+
+    // read-back of every register after a write of random data
+    write_register({3'd0, 13'h0}, random.next());
+    check_register({3'd0, 13'h0});
+    write_register({3'd0, 13'h1}, random.next());
+    check_register({3'd0, 13'h1});
+    for (int s = 0; s < STAGES; s++) begin
+      for (int piece = 0; piece < 4; piece++) begin
+        write_register(match_address(s, piece), random.next());
+        check_register(match_address(s, piece));
+        write_register(match_address(s, 'h20 + piece), random.next());
+        check_register(match_address(s, 'h20 + piece));
+      end
+      for (int f = 0; f < FIELDS; f++) begin
+        write_register(match_address(s, 'h10 + f), random.next());
+        check_register(match_address(s, 'h10 + f));
+      end
+      check_register(match_address(s, 'h800 + random.range(0, RULES - 1)));
+    end
+
+    // the first and last entry of every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      check_register(counter_address(0, 0, bank));
+      check_register(counter_address(0, STAGES - 1, RULES - 8 + bank));
+    end
   endtask
 
   task automatic run_idle_windows();
@@ -1349,6 +1651,7 @@ module manas_acl_tb;
     ticks_on(1);
     traffic(600);
     ticks_off();
+    verify_flips();
   endtask
 
   task automatic run_core_reset();
@@ -1431,13 +1734,45 @@ module manas_acl_tb;
     configured[s] = 1;
     traffic(200);
 
-    // short pulse on the pin, one clock long
+    // A read whose last flit enters the node as the pin falls is aborted before the hub takes it, or
+    // waits out the reset and is made after it. Either way it returns the default action's reset value.
+    write_register({3'd0, 13'h0}, 64'h0000_0000_5a5a_0001);
+    while (dut_busy) @(negedge clk);
+    dut_busy = 1;
+    tag = allocate_tag();
+    tag_node[tag] = 0;
+    frame = request_frame(0, {3'd0, 13'h0}, '0, dut_hops(), tag);
+    frame.gap = 1;
+    tx_queue.push_back(frame);
+    @(tx_started);
+    @(negedge ring_clk);
+    core_reset_checked(6.3 * period_ns);
+    wait_tag(tag, 3000, got);
+    if (!got) fail("read sent as the core reset fell got no response");
+    else if (tag_status[tag] > 2'd1 || tag_data[tag] != 0)
+      fail($sformatf("read sent as the core reset fell answered status %0d data %016h, expected status 0 or 1 and data 0",
+                     tag_status[tag], tag_data[tag]));
+    tag_busy[tag] = 0;
+    dut_busy = 0;
+
+    // short pulse on the pin, one clock long, and a threshold write that reaches the counter during the walk
     @(negedge clk);
-    core_reset_checked(period_ns);
+    fork
+      core_reset_checked(period_ns);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        repeat (12) @(negedge clk);
+        if (hdr_ready === 1'b1) fail("hdr_ready high before the threshold write of the walk was sent");
+        dut_access(1, counter_address(2, s, x), 64'd800, status, data);
+        if (status != 0) fail($sformatf("threshold write sent during the walk answered status %0d", status));
+      end
+    join
+    read_register(counter_address(1, s, x), data);
+    if (data[62:31] != 32'd800) fail($sformatf("burst word %016h after a threshold write held over the walk, expected threshold 800", data));
     for (int f = 0; f < FIELDS; f++) write_register(match_address(s, 'h10 + f), 64'(rules.offset[s][f]));
     write_enable(s, active_mask(s));
     configured[s] = 1;
-    set_threshold(s, x, 800);
     traffic(500);
   endtask
 
@@ -1629,6 +1964,8 @@ module manas_acl_tb;
     int sent_far;
     int sent_unknown;
     int s;
+    // a ring clock off the four to one ratio, so that the handshakes meet the core clock at every phase
+    ring_period_ns = 4.3 * period_ns;
     chain = 1;
     s = 3;
     default_traffic();
@@ -1827,6 +2164,7 @@ module manas_acl_tb;
       "read_race": run_read_race();
       "burst": run_burst();
       "idle_windows": run_idle_windows();
+      "flags": run_flags();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "ring_chain": run_ring_chain();
