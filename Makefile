@@ -46,7 +46,7 @@ validate:
 	signoff lock
 
 # sign-off checks that need only sources, the three levels side by side, each in its own folder
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 4
 .PHONY: $(addprefix check-,$(LEVELS))
 check: validate
