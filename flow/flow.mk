@@ -52,6 +52,9 @@ $(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/3_3_detail_place.odb
 	ln -f $$< $$@
 	ln -f $$(<:.odb=.def) $$(@:.odb=.def)
 
+# every stage writes its layout as DEF beside the database
+$(FLOW_BUILD)/$(1)/3_place.def: $(FLOW_BUILD)/$(1)/3_place.odb
+
 $(FLOW_BUILD)/$(1)/3_place.png: $(FLOW_BUILD)/$(1)/3_place.odb flow/lib/picture.tcl
 	LEVEL=$(1) STAGE_IN=$(FLOW_BUILD)/$(1)/3_place.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -gui -threads $(THREADS) flow/lib/picture.tcl > $(FLOW_BUILD)/$(1)/3_place_picture.log 2>&1
@@ -87,7 +90,7 @@ $(call flow_stage,$(1),5_2_drt,$(FLOW_BUILD)/$(1)/5_1_grt.odb,flow/lib/detail_ro
 $(call flow_stage,$(1),5_3_fill,$(FLOW_BUILD)/$(1)/5_2_drt.odb,flow/lib/fill.tcl)
 $(call flow_stage,$(1),6_final,$(FLOW_BUILD)/$(1)/5_3_fill.odb,flow/lib/final.tcl,flow/lib/clock.tcl,$(FLOW_BUILD)/$(1)/flow.sdc)
 
-$(FLOW_BUILD)/$(1)/6_final.v $(FLOW_BUILD)/$(1)/6_final.spef: $(FLOW_BUILD)/$(1)/6_final.odb
+$(FLOW_BUILD)/$(1)/6_final.v $(FLOW_BUILD)/$(1)/6_final.spef $(FLOW_BUILD)/$(1)/6_final.def: $(FLOW_BUILD)/$(1)/6_final.odb
 
 # cells from the kit's GDS; the SRAMs have none and stay black boxes
 $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb flow/lib/gds.py

@@ -53,7 +53,8 @@ $(eval $(call flow_stage,manas_acl,5_3_eco,$(TOP)/5_2_drt.odb,flow/manas_acl/eco
 $(eval $(call flow_stage,manas_acl,5_4_fill,$(TOP)/5_3_eco.odb,flow/lib/fill.tcl))
 $(eval $(call flow_stage,manas_acl,6_final,$(TOP)/5_4_fill.odb,flow/manas_acl/final.tcl,flow/lib/clock.tcl flow/manas_acl/balance.tcl,$(TOP)/flow.sdc))
 
-$(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+$(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.def: $(TOP)/6_final.odb
+$(TOP)/3_place.def: $(TOP)/3_place.odb
 
 # cells from the kit's GDS, partitions from their own routed GDS; the SRAMs inside them stay black boxes
 TOP_PARTITION_GDS = $(foreach part,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(part).gds)
