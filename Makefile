@@ -74,7 +74,7 @@ $(addprefix signoff-early-,$(LEVELS)): signoff-early-%: FORCE
 # proved equal to the rtl, and early sign-off of every level
 EQ_NETLIST_acl_match = build/acl_match/3_place.v
 build/acl_match/3_place.v: build/acl_match/3_place.odb scripts/write_netlist.tcl
-	STAGE_IN=$< NETLIST_OUT=$@ $(PNR) -exit -threads $(THREADS) scripts/write_netlist.tcl > build/acl_match/3_place_netlist.log 2>&1 \
+	LEVEL=acl_match STAGE_IN=$< NETLIST_OUT=$@ $(PNR) -exit -threads $(THREADS) scripts/write_netlist.tcl > build/acl_match/3_place_netlist.log 2>&1 \
 		|| { tail -n 20 build/acl_match/3_place_netlist.log; exit 1; }
 
 ci: check synth signoff-early equivalence $(CI_FLOW_TARGETS)

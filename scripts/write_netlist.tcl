@@ -1,4 +1,5 @@
 source flow/lib/kit.tcl
+source flow/$::env(LEVEL)/setup.tcl
 load_stage
 
 # taps carry no logic, so the equivalence check takes the netlist without them
