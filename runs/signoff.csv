@@ -14,3 +14,18 @@ acl_counter,setup_slack_ns,0.003912
 acl_counter,synth_cells,42458
 acl_counter,timed_endpoints,60188
 acl_counter,wire_length_um,448121
+acl_match,bench_cycles,58753
+acl_match,bench_packets_per_cycle,1
+acl_match,bench_updates_per_cycle,4
+acl_match,cell_area_um2,1509.77
+acl_match,core_area_um2,33696
+acl_match,die_area_um2,34497
+acl_match,excepted_endpoints,0
+acl_match,exceptions,2
+acl_match,hold_slack_ns,0.011134
+acl_match,period_ns,1
+acl_match,power_mw,65.8279
+acl_match,setup_slack_ns,0.058837
+acl_match,synth_cells,7579
+acl_match,timed_endpoints,12620
+acl_match,wire_length_um,346483
