@@ -68,3 +68,16 @@ signoff/acl_counter.toml --only gatesim`` on the same layout then passed all
 
 The equivalence check notes that 9 of 44,744 compare points (the banks' hold
 registers) rest on 20,000 random cycles rather than a full proof.
+
+Mutants
+-------
+
+The run caught 21 of 30 mutants and 11 of 20 in control logic. The bench that
+followed (the ``flags`` run and the stronger ``bank_stall``, ``burst`` and
+``core_reset``) catches 27 of 30 and 19 of 20 in ``signoff run
+signoff/acl_counter.toml --only mutants``, and covers 99.2% of branches. The
+survivors need more than 42 entries in one queue, eight banks issuing flips of
+one stage in the same cycle, more than 21 nibbles in one config frame, or flips
+of one stage on one lane that the bench does not queue. The branch left
+uncovered is the saturation of the window byte count, which needs 2\ :sup:`31`
+bytes in one window.

@@ -1,14 +1,13 @@
 acl_match, whole sign-off
 =========================
 
-Run: ``signoff run signoff/acl_match.toml -j 4`` on the layout of
-``runs/partitions-fixes.rst`` (committed flow at ``74ada03``, constraints at
-``b65af47``), 35 minutes.
+Run: ``signoff run signoff/acl_match.toml -j 4 --record`` at commit
+``3ef9a5e``, on the layout of ``make acl_match-final`` at that commit, 42
+minutes. An earlier whole run on the layout of ``runs/partitions-fixes.rst``
+gave the same figures, but wrote no record.
 
-Every check passed except mutants and record. The other FAIL lines of the run
-came only from pending rows under which nothing failed any more; those rows
-were removed after the run. The record check wants a row in
-``runs/signoff.csv``, which a run with ``--record`` writes.
+Every check passed except mutants, which stood open under its pending row. The
+record check wrote the run's figures to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +42,7 @@ were removed after the run. The record check wants a row in
    * - mutants caught, all and control
      - 17 of 30 (56.7%), 11 of 20 (55%)
 
-Report lines::
+Report lines of the earlier run::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 31 s
@@ -64,6 +63,11 @@ Report lines::
     PASS  drc          3 of 3 items passed, 1867 s
     OPEN  mutants      0 of 2 items passed, 2035 s
 
-The surviving mutants sit in the per-rule burst-flag bits, the config
-read-back and the partial AND of high rule indexes. They need better bench runs
-and stand in the pending list.
+The surviving mutants sat in the per-rule burst-flag bits, the config
+read-back and the partial AND of high rule indexes. The bench that followed
+(the ``flags`` run and the stronger ``bank_stall``, ``burst`` and
+``core_reset``) catches 27 of 30, and 18 of 20 in control logic, in ``signoff
+run signoff/acl_match.toml --only mutants``. The three that survive are a read
+enable held high, which only adds SRAM reads that no output uses, a flip kind
+that the counter never sends, and a flag enable that ignores the valid bit while
+the index rests at 0.
