@@ -1,0 +1,37 @@
+Continuous integration from a clean clone
+=========================================
+
+Run: ``HOME= bash .ci/run`` in a fresh clone of commit ``45b1afb`` with an
+empty ``build/``, on a machine busy with a whole sign-off run of the top.
+It passed (exit 0) in 28 minutes 55 seconds.
+
+Two earlier tries from clean clones failed and were fixed before this one. The
+first stopped because no rule made ``build/acl_match/3_place.def`` by name, and
+the second because the script that writes the placed netlist of the match
+partition did not read the level's setup, which names its SRAM views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - lock, design, bench, coverage, mutants, three levels side by side
+     - pass at every level: bench 15 or 16 items, coverage 3 of 3, mutants
+       2 of 2, in 17 to 27 minutes each
+   * - synthesis of the three levels
+     - done
+   * - flow of both partitions through placement, views from the placement
+     - done
+   * - floorplan check of both partitions
+     - ``check_floorplan acl_match: all passed``, ``check_floorplan
+       acl_counter: all passed``
+   * - equivalence of each level's netlist with its RTL
+     - ``Verdict: EQUIVALENT (exit 0)`` at all three levels
+   * - early sign-off, match on its placed DEF, counter and top on their
+       netlists
+     - 3 or 4 checks passed at each level, none failed
+
+The run took longer than the 20 minutes aimed at, because the three mutant
+checks shared the machine with a whole sign-off run. The mutant check of the top
+is the longest step.
