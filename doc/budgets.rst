@@ -305,19 +305,19 @@ Budget history
      - After
    * - ``rst_n``
      - 350
-     -
+     - 350 (231)
    * - ``hdr_*``
      - 550
-     -
+     - 650 (620)
    * - ``flip_*``
      - 350
-     -
+     - 350 (160)
    * - ``cfg_in_*``
      - 500
-     -
+     - 500 (466)
    * - ``res_*``, ``upd_*``, ``cfg_out_*``
      - 650
-     -
+     - 650 (435, 318, 556)
 
 .. list-table:: ``acl_counter`` input and output delays, functional mode (ps)
    :header-rows: 1
@@ -328,19 +328,34 @@ Budget history
      - After
    * - ``rst_n``
      - 350
-     -
+     - 350 (234)
    * - ``upd_*`` inputs, ``tick``, ``cfg_window``, ``res_in_*``
      - 500
-     -
+     - 500 (302, 319, 233)
    * - ``cfg_in_*``
      - 400
-     -
+     - 400 (352)
    * - ``upd_stall``, ``res_out_*``, ``cfg_out_*``
      - 650
-     -
+     - 650 (114, 561, 260)
    * - ``flip_*``
      - 800
-     -
+     - 800 (529)
 
-The "after" column is filled by the rebudget from the first flat run with
-extracted parasitics.
+The "after" column comes from the first flat run with extracted parasitics
+across both levels, ``func`` mode at the slow corner, on the layouts of
+``runs/manas_acl-signoff.rst``. In parentheses is the worst time measured
+outside the partition over its instances: for an input, the latest arrival at
+the pin after the partition's mean register clock arrival, and for an output,
+the period less the earliest required time at the pin, counted from the same
+mean. Every budget kept its value where the measured time stayed below it.
+
+Only ``hdr_*`` moved. The header reaches ``u_match3`` 620 ps after its mean
+clock arrival and ``u_match1`` 588 ps after it, more than the 550 ps given,
+because the east pair lies farthest from the parser ports and its registers
+are clocked earliest of the four. The path inside is one register stage, so the
+partition gives the 70 ps up with ease: the flat run shows 199 ps of setup slack
+through the pins of ``u_match3``, which leaves about 169 ps against the new
+650 ps budget. The constraints keep 550 ps until the next layout pass of the
+partitions, because a new value changes the timing-driven placement and every
+later result.
