@@ -1434,6 +1434,18 @@ module manas_acl_tb;
         r = rules.active_list[s][i];
         if (bank_of(s, r) == bank && r != a && r != b && r != c && r != d && rules.hittable(random, s, r)) e = r;
       end
+      // The rules installed so far depend on the design's timing, so a bank may have none that a
+      // header reaches alone. A rule with a key of its own is then installed on it.
+      for (int r = RULES - 1; r >= 0 && e < 0; r--) begin
+        if (bank_of(s, r) != bank || rules.active[s][r]) continue;
+        make_distinct_rule(s, r);
+        if (rules.hittable(random, s, r)) begin
+          install_rule(s, r, ALL_ONES);
+          e = r;
+        end else begin
+          rules.drop_rule(s, r);
+        end
+      end
       if (e < 0) begin
         fail($sformatf("no rule of stage %0d on bank %0d for the close test", s, bank));
         continue;
