@@ -1,0 +1,201 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table gives
+its main figures: worst setup slack (WNS) and total negative slack (TNS) at the
+slow corner in ``func`` mode, worst hold slack at the fast corner,
+global-route overflow in tracks, router violations after detailed routing, and
+area. Area is the flow's design area, cells and macros, in um\ :sup:`2`. A
+dash means that the run did not give the figure. Sign-off figures come from
+``signoff run``, flow figures from the flow's own timing with its estimate or
+extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 10 10 10 10 8 12
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``synth-first``
+     - match
+     - synthesis
+     - -161.9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``synth-first``
+     - counter
+     - synthesis
+     - -76.8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``synth-first``
+     - top
+     - synthesis
+     - -25.7
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``acl_match-place``
+     - match
+     - placement
+     - +121.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - 17,800
+   * - ``acl_counter-place``
+     - counter
+     - placement
+     - +15.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - 13,191
+   * - ``partitions-route``
+     - match
+     - final, flow
+     - +92.3
+     - 0
+     - +8.0
+     - 6,815
+     - 0
+     - \-
+   * - ``partitions-route``
+     - counter
+     - final, flow
+     - -26.1
+     - -167.6
+     - +8.8
+     - 63
+     - 6
+     - \-
+   * - ``partitions-fixes``
+     - match
+     - sign-off
+     - +146
+     - 0
+     - +5.4
+     - 799
+     - 0
+     - \-
+   * - ``partitions-fixes``
+     - counter
+     - sign-off
+     - +46.0
+     - 0
+     - +9.5
+     - 57
+     - 0
+     - \-
+   * - ``manas_acl-route``
+     - top
+     - placement
+     - -238.8
+     - -5,156
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``manas_acl-route``
+     - top
+     - sign-off
+     - -73.5
+     - -466
+     - +11.4
+     - 0
+     - \-
+     - \-
+   * - ``manas_acl-scanfix``
+     - top
+     - sign-off
+     - +21.7
+     - 0
+     - +6.0
+     - 0
+     - \-
+     - \-
+   * - ``acl_match-signoff``
+     - match
+     - sign-off
+     - +58.8
+     - 0
+     - +11.1
+     - 848
+     - 0
+     - 17,880
+   * - ``acl_counter-signoff``
+     - counter
+     - sign-off
+     - +3.9
+     - 0
+     - +8.5
+     - 57
+     - 0
+     - 13,622
+   * - ``manas_acl-eco``
+     - top
+     - placement
+     - +119.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 163,611
+   * - ``manas_acl-eco``
+     - top
+     - final, flow
+     - +27.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 163,740
+   * - ``manas_acl-signoff``
+     - top
+     - placement
+     - +70.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - 163,614
+   * - ``manas_acl-signoff``
+     - top
+     - sign-off
+     - +20.9
+     - 0
+     - +9.3
+     - 0
+     - not run yet
+     - 163,749
+   * - ``ci-clean-clone``
+     - all
+     - source checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+The top's area includes its partitions' outlines. Flat timing across the
+hierarchy is recorded in ``manas_acl-eco``. ``signoff.csv`` holds the main
+figures of the last whole sign-off run of each level, written by ``signoff run
+--record``.
