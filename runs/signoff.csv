@@ -1,5 +1,5 @@
 name,figure,value
-acl_counter,bench_cycles,58753
+acl_counter,bench_cycles,64681
 acl_counter,bench_packets_per_cycle,1
 acl_counter,bench_updates_per_cycle,4
 acl_counter,cell_area_um2,9005.63
@@ -9,12 +9,12 @@ acl_counter,excepted_endpoints,0
 acl_counter,exceptions,2
 acl_counter,hold_slack_ns,0.008503
 acl_counter,period_ns,1
-acl_counter,power_mw,129.981
+acl_counter,power_mw,129.902
 acl_counter,setup_slack_ns,0.003912
 acl_counter,synth_cells,42458
 acl_counter,timed_endpoints,60188
 acl_counter,wire_length_um,448121
-acl_match,bench_cycles,58753
+acl_match,bench_cycles,64681
 acl_match,bench_packets_per_cycle,1
 acl_match,bench_updates_per_cycle,4
 acl_match,cell_area_um2,1509.77
@@ -24,7 +24,7 @@ acl_match,excepted_endpoints,0
 acl_match,exceptions,2
 acl_match,hold_slack_ns,0.011134
 acl_match,period_ns,1
-acl_match,power_mw,65.8279
+acl_match,power_mw,65.8289
 acl_match,setup_slack_ns,0.058837
 acl_match,synth_cells,7579
 acl_match,timed_endpoints,12620
