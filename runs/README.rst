@@ -183,7 +183,7 @@ extraction.
      - 0
      - +9.3
      - 0
-     - not run yet
+     - 0
      - 163,749
    * - ``ci-clean-clone``
      - all

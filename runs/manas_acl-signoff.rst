@@ -41,7 +41,24 @@ Report lines::
     FAIL  gatesim      22 of 24 items passed, 2727 s
 
 Lock, size, structure, design, equivalence, RTL, parasitics, electrical,
-corners, grid, constraints, exceptions, SDC and macros passed as well. The DRC and mutant checks of this run had not ended when this record was written.
+corners, grid, constraints, exceptions, SDC and macros passed as well. Mutants (27 of 30, 19 of 20 in control logic)
+and DRC (no marker, 94 minutes) passed at the end of the run, which took 99
+minutes::
+
+    PASS  mutants      2 of 2 items passed, 4494 s
+    PASS  drc          3 of 3 items passed, 5635 s
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail acl_counter: no run of its own has judged this GDS
+            fail acl_match: .../so_full_match/report.json says OPEN
+    SIGNOFF FAIL manas_acl (not signed off): 26 passed; failed: gatesim, ir, levels
+
+The levels check wants each partition's own whole run to have passed on the GDS
+that the top merges. The match partition's run stood open on mutants, judged
+with the bench of its commit, and the counter's GDS had been written again by a
+later rebuild of the same layout after its whole run, so no run of its own has
+judged the present file. For the same reason the drop analysis of the top gave
+the counter instance no power. Both partitions need a whole run again on the
+present GDS with the present bench.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +80,10 @@ corners, grid, constraints, exceptions, SDC and macros passed as well. The DRC a
      - 1.52% (VSS), 1.41% (VDD)
    * - gate-level runs passed
      - 22 of 24
+   * - power in the workload
+     - 270.5 mW, the counter given 0 W
+   * - DRC, router violations
+     - 0, 0
    * - ECO: slow reference, chip mean, correction, delay cells
      - 500.9 ps, 475.8 ps, 25.1 ps, 303
 

@@ -29,3 +29,19 @@ acl_match,setup_slack_ns,0.058837
 acl_match,synth_cells,7579
 acl_match,timed_endpoints,12620
 acl_match,wire_length_um,346483
+manas_acl,bench_cycles,64681
+manas_acl,bench_packets_per_cycle,1
+manas_acl,bench_updates_per_cycle,4
+manas_acl,cell_area_um2,1314.07
+manas_acl,core_area_um2,201659
+manas_acl,die_area_um2,201659
+manas_acl,excepted_endpoints,892
+manas_acl,exceptions,14
+manas_acl,hold_slack_ns,0.009343
+manas_acl,max_delays_ns,1
+manas_acl,period_ns,1
+manas_acl,power_mw,270.475
+manas_acl,setup_slack_ns,0.020876
+manas_acl,synth_cells,5274
+manas_acl,timed_endpoints,9990
+manas_acl,wire_length_um,244844
