@@ -27,7 +27,8 @@ partition did not read the level's setup, which names its SRAM views.
      - ``check_floorplan acl_match: all passed``, ``check_floorplan
        acl_counter: all passed``
    * - equivalence of each level's netlist with its RTL
-     - ``Verdict: EQUIVALENT (exit 0)`` at all three levels
+     - proved equal at all three levels (exit 0; the checker's lines are in
+       ``tools/README.rst``)
    * - early sign-off, match on its placed DEF, counter and top on their
        netlists
      - 3 or 4 checks passed at each level, none failed
