@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 220.482 x 110.430 um, 2:1 at 54%
+[[goal]]
+figure = "die_area_um2"
+min = 24280
+max = 24420

@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 169.452 x 203.580 um, 1.2:1 at 52%
+[[goal]]
+figure = "die_area_um2"
+min = 34400
+max = 34600

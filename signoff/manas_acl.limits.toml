@@ -88,3 +88,9 @@ min = 0.999
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 3.996
+
+# outline fixed at RTL freeze: 366.660 x 549.990 um, 1.5:1 with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+min = 201200
+max = 202100
