@@ -14,28 +14,42 @@ Levels and names
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 26 24 16
+   :widths: 16 14 22 22 13 13
 
    * - Level
      - Module
      - Instances
      - Macros
-     - Estimated cells
+     - First estimate (cells)
+     - Planned from first synthesis (cells)
    * - top
      - ``manas_acl``
      - one
      - the five partitions
      - 10,000
+     - 5,220
    * - match partition
      - ``acl_match``
      - ``u_match0`` to ``u_match3``, stage 0 to 3
      - ten ``fakeram7_64x256``, one ``fakeram_256x64``
      - 21,000
+     - 7,532
    * - counter partition
      - ``acl_counter``
      - ``u_counter``
      - sixteen ``fakeregfile_128x64``
      - 32,000, corrected for the queues (DR-9)
+     - 44,783
+
+The specification estimates about 117,000 placed cells for the whole design.
+The first synthesis at ``RULES`` = 256 (``runs/synth-first.rst``) gave the
+planned sizes in the last column, 80,131 cells in all, and layout adds the
+clock trees, scan, hold and repair buffers, about 102,000 placed cells in all.
+The match partition is far below the first estimate because its AND tree maps
+to wide AND and AO cells, about three cells for each rule and field pair. The
+counter is above it because of the 48-entry conflict queues with five write
+ports a bank. ``RULES`` is already at its upper bound, and no logic is added to
+reach the estimate.
 
 Every size comes from the package ``acl_pkg``, and the partitions are
 instantiated with no parameter override. ``RULES`` is 256 and may be set from 160

@@ -39,10 +39,10 @@ buses with no buffers yet. Layout repair buffers it and meets it with margin
 Sizing choice
 -------------
 
-The mission's size is about 117,000 placed cells. At ``RULES`` = 256, the
+The specification estimates about 117,000 placed cells. At ``RULES`` = 256, the
 largest accepted value, the design synthesizes to 4 x 7,532 + 44,783 + 5,220 =
 80,131 cells, and the rule count can only lower that figure. ``RULES`` therefore
-stays at 256, the value nearest the mission's size. The match partition is far
+stays at 256, the value nearest that estimate. The match partition is far
 smaller than the plan's estimate because its AND tree maps to wide AND and AO
 cells (about 3 cells a rule and field pair), and the counter is larger because
 of the 48-entry queues with five write ports a bank (DR-9). No logic was added
