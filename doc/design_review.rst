@@ -4,8 +4,9 @@ Design review
 The plan was reviewed twice by readers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. The first review found DR-1 to DR-13, and the second,
-made after the architecture changed, found SR-1 to SR-5. Every fault is fixed in
-the plan and the interface specification.
+made after the architecture changed, found SR-1 to SR-5. A third review, of the
+design as frozen together with its measured power, found AR-1 to AR-4. Every
+fault is fixed in the plan and the interface specification.
 
 Testbench runs are named by their ``+test`` argument, and ``crossing_latency`` is
 the assertion on the crossing latency at ``act_*``. Layout runs are named by
@@ -169,6 +170,47 @@ their record under ``runs/``.
      - serious
      - Counter configuration requests are held until the walk has ended.
      - ``core_reset``
+   * - AR-1
+     - Measured power is 66 mW per match partition and 130 mW for the counter,
+       against 34 and 33 mW planned, about 12 mA per 40 um bump over the
+       counter. The top's M8 and M9 mesh of 1.6 um straps every 20 um reads
+       2.72% of static drop with the counter at 0 W.
+     - serious
+     - Each partition is loaded with the power of its own sign-off run. The
+       drop split by layer showed that most of it came from each partition's
+       current leaving the top's grid at the centre of every supply pin. The
+       partitions' abstracts give their supply straps in pieces of the top's
+       strap pitch, and M8 and M9 are 2 um wide every 10 um.
+     - ``runs/manas_acl-ir.rst``, sign-off ir of ``manas_acl``
+   * - AR-2
+     - A second short core reset comes while the ring domain's acknowledge of
+       the first is still high. The stale acknowledge clears the new event, so
+       the request taken between the two resets gets neither status 1 nor a
+       response, and the node waits for it until a ring reset.
+     - serious
+     - The event is raised only with the acknowledge low and held until it
+       rises. A core reset that finds the last event still returning to zero
+       is kept pending and raised after it.
+     - ``core_reset_twice``
+   * - AR-3
+     - A request is raised at the node just before a core reset is
+       synchronized. The ring domain answers it with status 1, the hub opens
+       after its walk, finds it still requested, makes it and sends a second
+       response with the same tag.
+     - serious
+     - The ring domain withdraws the request when it takes the event and
+       acknowledges one cycle later. The specification states that an access
+       answered with status 1 is never made afterwards, and that the node drops
+       a response whose tag it does not wait for.
+     - ``reset_race``
+   * - AR-4
+     - The interface gave the close timing one cycle early. The header
+       accepted at *t* - 5 reads its burst flag at the edge of the clear, so a
+       testbench written from the table would fail a correct design.
+     - minor
+     - The table now gives *t* - 4, and the burst run hits a flagged rule with
+       the headers accepted at *t* - 5 and *t* - 4.
+     - ``burst``
 
 Two suggestions of the first review were not taken as made. Storing each
 packet's length once in a shared buffer would save about 3,000 flops in the

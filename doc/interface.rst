@@ -308,7 +308,9 @@ following table gives the timing of traffic around a crossing and a close.
        partition to ``act_*``.
    * - the tick sampled at edge *t* closes a window
      - Updates made in cycle *t* + 1 or later fall in the new window. Headers
-       accepted at edge *t* - 5 or later see no flag of the old window.
+       accepted at edge *t* - 4 or later see no flag of the old window. The
+       header accepted at edge *t* - 5 reads its burst flag at the edge at
+       which the close clears the flags, so it still sees the old flag.
 
 A flip made in one window never sets a burst flag in a later window.
 
@@ -382,6 +384,12 @@ next frame. A request taken while the node still owes a response is discarded
 and gets no response, so the master waits for each response before it sends the
 next request to the same node. A valid flit with ``sof`` clear that does not
 continue a frame is discarded.
+
+The node holds one request at a time and accepts from the hub only the response
+that carries that request's tag. A response with another tag, or one that
+arrives while the node holds no request, is dropped, and nothing is sent on the
+ring for it. The node's answer to a request is therefore always the response to
+that request or status 1 (see `Resets`_).
 
 Forwarding goes through a bypass FIFO of 6 flits, the longest frame. The node
 starts its own response only between frames and with the FIFO empty, and frames
@@ -862,11 +870,12 @@ registers one registered stage later. A domain's reset interval is the span of
 cycles in which its registers are held at their reset values. Each pin must be
 held low for at least two periods of its clock.
 
-A core reset clears every register in the ``clk`` domain and then starts the
-reset walk. The walk writes entries 0 to 127 of every bank, one a cycle, with a
-counter word of 0 and a burst word with flip_sent 0, threshold all ones and
-window_bytes 0. The field SRAMs and action SRAMs keep their contents, but every
-rule-enable bit is 0, so no rule matches until software enables it again.
+A core reset clears every register in the ``clk`` domain apart from the core
+reset event handshake described below, and then starts the reset walk. The walk
+writes entries 0 to 127 of every bank, one a cycle, with a counter word of 0 and
+a burst word with flip_sent 0, threshold all ones and window_bytes 0. The field
+SRAMs and action SRAMs keep their contents, but every rule-enable bit is 0, so
+no rule matches until software enables it again.
 
 .. list-table:: Port behaviour over a core reset alone
    :header-rows: 1
@@ -890,18 +899,62 @@ rule-enable bit is 0, so no rule matches until software enables it again.
      - Counted. The tick count is 0 and the window length 0, so no window
        closes until the length is written.
    * - ``ring_*``
-     - Frames are forwarded as before. A request outstanding at the node is
-       answered with status 1 and zero data, and the access may or may not have
-       been made.
+     - Frames are forwarded as before. The request that the node holds when
+       the core reset event reaches it is answered with status 1 and zero
+       data. Its access may have been made before the core reset, and it is
+       never made afterwards.
      - A new request waits in the node until the ring domain has acknowledged
-       the core reset. A counter request then waits for the end of the walk.
+       the event. A counter request then waits for the end of the walk.
    * - ``scan_*``
      - Unaffected.
      - Unaffected.
 
-A core reset event is held for the ring domain until that domain acknowledges
-it, and the hub takes no new request until then. The ring domain therefore sees
-every core reset, including one shorter than a ``ring_clk`` period.
+The ``clk`` domain passes every core reset to the ring domain as an event, over
+a four-phase handshake of its own. A core reset never forces this handshake, so
+an acknowledge always answers the event that it belongs to. The event stays
+raised until the core reset has ended and the ring domain has acknowledged it,
+and the hub takes no request from the start of a core reset until then.
+
+.. list-table:: Core reset event
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Timing
+   * - The ``clk`` domain raises the event.
+     - At the first edge of the reset interval. If the previous event is
+       still returning to zero, at the fourth ``clk`` edge after its
+       acknowledge falls.
+   * - The node aborts its request with status 1 and withdraws it from the
+       hub.
+     - At the third ``ring_clk`` edge after the raise.
+   * - The ring domain acknowledges.
+     - One ``ring_clk`` edge later.
+   * - The hub takes requests again.
+     - From the fourth ``clk`` edge after the acknowledge rises, and not
+       before the end of the reset interval.
+   * - The acknowledge falls.
+     - At the second ``ring_clk`` edge after the synchronized event has
+       fallen.
+
+Each synchronizer may add one edge of its destination clock to these figures.
+The node takes an event only on a rise that follows two low samples. Because
+the request is withdrawn one ``ring_clk`` period before the acknowledge, the hub
+never takes a request that the node has answered with status 1. A response
+from the hub reaches the node no later than the event. If it arrives first it
+answers its request as usual, and if both arrive in the same cycle the request
+is answered with status 1.
+
+Every core reset reaches the ring domain as an event, including one shorter than
+a ``ring_clk`` period. A core reset that begins while an event is still raised
+shares that event, because the hub has taken no request since the reset that
+raised it. A later core reset, including one that comes while the handshake
+returns to zero, gets an event of its own. Two core resets closer together than
+one handshake therefore give the node one event when the second begins before
+the acknowledge of the first has reached the ``clk`` domain, and two events
+otherwise. In both cases the request that the node holds at the last event is
+answered with status 1, and a request that reaches the node after it is made
+after both resets.
 
 .. list-table:: Port behaviour over a ring reset alone
    :header-rows: 1
@@ -926,6 +979,10 @@ A request handed to the hub before a ring reset is still made, and its response
 is dropped. A request still inside the node is lost. After a ring reset the
 master treats every request without a response as made or not made. When both
 resets are asserted together, each domain behaves as in its own table.
+
+A ring reset clears the core reset event handshake on both sides. An event that
+the ring domain has not acknowledged by then is raised again after the ring
+reset, and the hub stays closed until it has been acknowledged.
 
 Within a partition, ``rst_n`` low at an edge loads the reset value of every
 register that has one.

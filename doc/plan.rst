@@ -443,9 +443,14 @@ After a core reset, every bank walks its 128 entries in 128 cycles. The walk
 writes a counter word of 0 and a burst word with an all-ones threshold (DR-8).
 ``upd_stall`` stays high during it, which keeps ``hdr_ready`` low, and
 configuration requests to the counter wait for its end (SR-5). A core reset
-event sets a latch in the ``clk`` domain that stays set until the ring domain
+raises an event toward the ring domain that stays raised until that domain
 acknowledges it, so a pulse shorter than a ``ring_clk`` period is still seen
-there (SR-3).
+there (SR-3). The event is raised only while the acknowledge of the last one is
+low, and a core reset that comes before then is kept pending and raised once it
+is low, so that a stale acknowledge never clears a new event (AR-2). The ring
+domain withdraws the node's request when it takes the event, one cycle before it
+acknowledges, so that the hub never makes an access that was answered with
+status 1 (AR-3).
 
 Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and times
 both clocks at 10 ns.

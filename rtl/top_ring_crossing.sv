@@ -18,6 +18,7 @@ module top_ring_crossing (
   logic request;
   logic response_ack;
   logic core_event_ack;
+  logic core_event_seen;
   logic request_ack_ring;
   logic response_req_ring;
   logic core_event_ring;
@@ -26,6 +27,9 @@ module top_ring_crossing (
   logic request_ack;
   logic response_req;
   logic core_event;
+  logic core_pending;
+  logic core_event_ack_last;
+  logic core_event_raise;
   logic request_clk;
   logic response_ack_clk;
   logic core_event_ack_clk;
@@ -101,13 +105,23 @@ module top_ring_crossing (
     end
   end
 
-  // core reset event, four-phase
-  assign node_core_reset = core_event_ring && !core_event_ack;
+  // core reset event, four-phase, taken on a rise after two low samples
+  assign node_core_reset = core_event_ring && !core_event_seen && !core_event_ack;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      core_event_ack <= 1'b0;
-    end else if (node_core_reset) begin
+      core_event_seen <= 1'b1;
+    end else begin
+      core_event_seen <= core_event_ring;
+    end
+  end
+
+  // the acknowledge follows the event by a cycle, so the request is withdrawn before the hub can open;
+  // both registers leave a ring reset high to absorb an event raised just before the hub saw that reset
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      core_event_ack <= 1'b1;
+    end else if (core_event_seen) begin
       core_event_ack <= 1'b1;
     end else if (!core_event_ring) begin
       core_event_ack <= 1'b0;
@@ -116,7 +130,7 @@ module top_ring_crossing (
 
   // hub side
   assign hub_ring_reset = !ring_rst_n_clk;
-  assign hub_request = request_clk && !request_ack && !core_event && !core_event_ack_clk && ring_rst_n_clk && !response_req;
+  assign hub_request = request_clk && !request_ack && !core_pending && !core_event && ring_rst_n_clk && !response_req;
   assign hub_response_busy = response_req || response_ack_clk;
 
   always_ff @(posedge clk) begin
@@ -142,12 +156,38 @@ module top_ring_crossing (
     end
   end
 
-  // set by the core reset, held until the ring domain acknowledges
+  // a core reset raises the event, or sets the pending latch while the last one returns to zero;
+  // it never forces the event, so an acknowledge on its way always answers the event it belongs to,
+  // and a reset that finds the event raised shares it because the hub has taken nothing since
+  assign core_event_raise = (core_pending || !rst_n) && ring_rst_n_clk && !core_event && !core_event_ack_clk && !core_event_ack_last;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_event <= 1'b1;
-    end else if (core_event_ack_clk) begin
+    if (core_event_raise) begin
+      core_pending <= 1'b0;
+    end else if (!rst_n && !core_event) begin
+      core_pending <= 1'b1;
+    end else if (!ring_rst_n_clk) begin
+      core_pending <= core_pending || core_event;
+    end
+  end
+
+  // held over the core reset, cleared by the ring reset
+  always_ff @(posedge clk) begin
+    if (!ring_rst_n_clk) begin
       core_event <= 1'b0;
+    end else if (core_event_ack_clk && rst_n) begin
+      core_event <= 1'b0;
+    end else if (core_event_raise) begin
+      core_event <= 1'b1;
+    end
+  end
+
+  // two low samples before a raise, so the acknowledge forced by a ring reset is seen first
+  always_ff @(posedge clk) begin
+    if (!ring_rst_n_clk) begin
+      core_event_ack_last <= 1'b1;
+    end else begin
+      core_event_ack_last <= core_event_ack_clk;
     end
   end
 
