@@ -45,15 +45,19 @@ validate:
 	done
 	signoff lock
 
-# sign-off checks that need only sources, the three levels side by side, each in its own folder
+# sign-off checks that need only sources, the three levels side by side, each in its own folder;
+# the top's mutants take longest, so the top gets the most jobs
 SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 4
+CHECK_JOBS_manas_acl ?= 7
+CHECK_JOBS_acl_match ?= 3
+CHECK_JOBS_acl_counter ?= 3
 .PHONY: $(addprefix check-,$(LEVELS))
 check: validate
 	mkdir -p build/signoff_ci
 	$(MAKE) -j $(words $(LEVELS)) -k $(addprefix check-,$(LEVELS))
 $(addprefix check-,$(LEVELS)): check-%: FORCE
-	signoff run signoff/$*.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff_ci/$* \
+	signoff run signoff/$*.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(CHECK_JOBS_$*) --out build/signoff_ci/$* \
 		> build/signoff_ci_$*.log 2>&1; status=$$?; tail -n 25 build/signoff_ci_$*.log; exit $$status
 
 # early sign-off of each level on its placed database, else on its netlist
@@ -79,8 +83,14 @@ build/acl_match/3_place.v: build/acl_match/3_place.odb scripts/write_netlist.tcl
 
 ci: check synth signoff-early equivalence $(CI_FLOW_TARGETS)
 
-# whole sign-off, partitions first, on the final databases and views that the flow names
-signoff: $(SIGNOFF_INPUTS)
-	status=0; for level in $(PARTITIONS) manas_acl; do \
-		signoff run signoff/$$level.toml || status=1; \
-	done; exit $$status
+# whole sign-off, partitions first so that the top's levels check finds their runs, then the
+# project's own checks; the bump sources in signoff/ must be those of the routed top
+signoff: $(SIGNOFF_INPUTS) build/manas_acl/power_sources.toml
+	status=0; \
+	grep -v '^#' signoff/manas_acl.bumps.toml | cmp -s - build/manas_acl/power_sources.toml \
+		|| { echo "signoff/manas_acl.bumps.toml is not the routed top's bump list"; status=1; }; \
+	for level in $(PARTITIONS) manas_acl; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
