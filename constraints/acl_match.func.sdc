@@ -30,7 +30,7 @@ set_input_delay {*}$outside -max 350 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # header from the top issue register, budget of the farthest placement
-set_input_delay {*}$outside -max 550 [get_ports {hdr_valid hdr_data[*]}]
+set_input_delay {*}$outside -max 650 [get_ports {hdr_valid hdr_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {hdr_valid hdr_data[*]}]
 
 # results to the counter feedthrough or the top delay register

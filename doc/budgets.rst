@@ -356,6 +356,6 @@ because the east pair lies farthest from the parser ports and its registers
 are clocked earliest of the four. The path inside is one register stage, so the
 partition gives the 70 ps up with ease: the flat run shows 199 ps of setup slack
 through the pins of ``u_match3``, which leaves about 169 ps against the new
-650 ps budget. The constraints keep 550 ps until the next layout pass of the
-partitions, because a new value changes the timing-driven placement and every
-later result.
+650 ps budget. The constraints and ``signoff/acl_match.toml`` carry 650 ps
+from the layout pass of ``runs/closure.rst`` on, which placed and routed every
+level again with it.

@@ -37,7 +37,7 @@ input_ns = [0.0, 0.35]
 [[timing.port]]
 name = ["hdr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["res_*", "upd_*"]

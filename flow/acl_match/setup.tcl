@@ -27,6 +27,8 @@ set scan_first_stage_pattern {*meta*}
 set pdn_m5_pitch 2.16
 set pdn_m6_pitch 4.32
 set pdn_m6_width 0.288
+# supply pins in the abstract, in pieces of the top's strap pitch
+set pdn_pin_piece 10.8
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_R
@@ -41,7 +43,7 @@ set sram_top_level 2
 
 # hold spare at the fast corner, at the SRAM inputs from the clock lead alone, elsewhere by repair
 set sram_hold_target 10.0
-set hold_margin 10.0
+set hold_margin 20.0
 
 # global route
 set route_adjustment 0.25
