@@ -34,5 +34,8 @@ if missing:
     print(f"gds: no layout for {' '.join(sorted(missing))}")
     sys.exit(1)
 
-merged.write(out)
+# zero time stamps in the library and cell headers, so that the same layout gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"gds: wrote {out}")

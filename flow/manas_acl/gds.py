@@ -47,5 +47,8 @@ for name in blocks_names.split():
         sys.exit(1)
     print(f"gds: {name} from its own GDS, {cell.child_cells()} child cells")
 
-merged.write(out)
+# zero time stamps in the library and cell headers, so that the same layout gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"gds: wrote {out}")
