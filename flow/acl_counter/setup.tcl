@@ -32,6 +32,8 @@ set scan_first_stage_pattern {*meta*}
 set pdn_m5_pitch 2.16
 set pdn_m6_pitch 4.32
 set pdn_m6_width 0.288
+# supply pins in the abstract, in pieces of the top's strap pitch
+set pdn_pin_piece 10.8
 
 # Clock tree: with the libraries' own slew aim the 14,000 registers and 448 clock gates took eight
 # levels of buffers, about 400 ps at the slow corner. Leaves of up to 32 sinks at 60 ps of slew

@@ -1,8 +1,9 @@
 # Balance of the clk tree between the levels, at the slow corner. A partition's registers are
-# clocked at its pin's arrival plus its own insertion from its view, the top's at their mean
-# arrival behind each band end's tap. The latest branch that has no delay buffers sets the aim,
-# and every other one gets delay buffers in front of the partition's pin or of the band end's tap,
-# or loses them, until it is within half a small buffer of the aim.
+# clocked at its pin's arrival plus their own mean arrival from the summary beside its view, the
+# top's at their mean arrival behind each band end's tap, since the port budgets count from these
+# means. The latest branch that has no delay buffers sets the aim, and every other one gets delay
+# buffers in front of the partition's pin or of the band end's tap, or loses them, until it is
+# within half a small buffer of the aim.
 
 proc branch_pin {branch} {
   return [expr {$branch in {west east} ? "clk_tap_$branch/A" : "$branch/clk"}]
@@ -37,7 +38,7 @@ proc branch_arrivals {} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set pin [get_pins [$inst getName]/clk]
-      set own [partition_insertion [partition_view [$master getName] lib slow] [get_property $pin slew_max]]
+      set own [lindex [partition_registers [$master getName] slow] 1]
       dict set arrivals [$inst getName] [expr {[clock_arrival $pin slow] + $own}]
     }
   }

@@ -19,8 +19,8 @@ proc straps {net_name} {
 }
 
 # Each supply has a flip-chip bump on every point of a square grid, the two grids offset by half a
-# pitch both ways. A bump sits on the strap of its net nearest its grid point and feeds it at
-# points along the strap, every source step across the pad.
+# pitch both ways. A bump feeds every strap of its net whose centre lies under its pad, at points
+# along the strap, every source step across the pad.
 set pitch [dbu $bump_pitch]
 set half_pad [expr {[dbu $bump_pad] / 2}]
 set step [dbu $bump_source_step]
@@ -35,26 +35,25 @@ foreach {net offset} [list VDD 0 VSS [expr {$pitch / 2}]] {
   set bumps 0
   for {set y [expr {[$die yMin] + $pitch / 4 + $offset}]} {$y + $half_pad <= [$die yMax]} {incr y $pitch} {
     for {set x [expr {[$die xMin] + $pitch / 4 + $offset}]} {$x + $half_pad <= [$die xMax]} {incr x $pitch} {
-      set best ""
-      set best_distance inf
+      set under {}
       foreach strap $net_straps {
         lassign $strap x0 y0 x1 y1
         if {$y0 > $y - $half_pad || $y1 < $y + $half_pad} {
           continue
         }
-        set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
-        if {$distance < $best_distance} {
-          set best $strap
-          set best_distance $distance
+        if {abs(($x0 + $x1) / 2 - $x) <= $half_pad} {
+          lappend under $strap
         }
       }
-      if {$best eq "" || $best_distance > $half_pad} {
+      if {[llength $under] == 0} {
         continue
       }
-      lassign $best x0 y0 x1 y1
-      set centre [expr {($x0 + $x1) / 2}]
-      for {set at [expr {$y - $half_pad + $step / 2}]} {$at < $y + $half_pad} {incr at $step} {
-        lappend points [format {["%s", %.3f, %.3f]} $bump_layer [microns $centre] [microns $at]]
+      foreach strap $under {
+        lassign $strap x0 y0 x1 y1
+        set centre [expr {($x0 + $x1) / 2}]
+        for {set at [expr {$y - $half_pad + $step / 2}]} {$at < $y + $half_pad} {incr at $step} {
+          lappend points [format {["%s", %.3f, %.3f]} $bump_layer [microns $centre] [microns $at]]
+        }
       }
       incr bumps
     }

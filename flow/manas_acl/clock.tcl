@@ -99,10 +99,18 @@ foreach {gap y near_pins far_pins} [list north $north_gap_y {u_match0 u_counter}
 }
 
 # registers: a tap buffer at each band end, behind a delay line that the balance lengthens; the
-# east one is fed along the north gap by a buffer of its own, so that the far tap drives its pin
-# alone
+# east one is fed along the north gap by buffers of its own, so that the far tap drives its pin
+# alone. Unrepeated, that feed ran 230 um, and its delay moved by 100 ps between the global and the
+# detailed route with the layers that the router took, so it has a repeater every trunk step.
 set feed(west) $root
 set feed(east) [clock_buffer $trunk_buffer clk_trunk_east $near(north) [expr {$near_x + [dbu 10.0]}] $north_gap_y]
+set feed_start [expr {$near_x + [dbu 10.0]}]
+set feed_end [$counter xMax]
+set steps [expr {int(ceil(double($feed_end - $feed_start) / [dbu $trunk_step]))}]
+for {set step 1} {$step < $steps} {incr step} {
+  set x [expr {$feed_start + $step * ($feed_end - $feed_start) / $steps}]
+  set feed(east) [clock_buffer $trunk_buffer clk_trunk_east_$step $feed(east) $x $north_gap_y]
+}
 foreach side {west east} {
   set tap_inst [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] clk_tap_$side]
   $tap_inst setLocation [expr {$side eq "west" ? $west_end_x : $east_end_x}] $band_y

@@ -63,13 +63,7 @@ proc chip_mean_arrival {corner} {
     if {![$master isBlock]} {
       continue
     }
-    set summary [file rootname [partition_view [$master getName] lib $corner]].clock
-    set channel [open $summary]
-    set text [read $channel]
-    close $channel
-    if {![regexp {registers (\d+) mean_arrival ([-\d.]+)} $text -> registers own]} {
-      error "$summary has no register summary"
-    }
+    lassign [partition_registers [$master getName] $corner] registers own
     set time [clock_arrival [get_pins [$inst getName]/clk] $corner]
     set total [expr {$total + $registers * ($time + $own)}]
     incr count $registers
@@ -78,9 +72,9 @@ proc chip_mean_arrival {corner} {
 }
 
 # The port delays count from the registers' mean clock arrival. On the top alone that is the mean
-# of the top's own registers, which the balance sets at the partitions' latest insertion. In the
-# whole chip the partitions' registers, most of them clocked earlier, bring the mean down, and port
-# data arrive that much earlier against the top's registers. Hold repair sees the clk input ports
+# of the top's own registers, which the balance sets at the partitions' mean at the slow corner. In
+# the whole chip the mean differs by what the routing and the other corners leave, and port data
+# arrive that much earlier against the top's registers. Hold repair sees the clk input ports
 # earlier by the largest difference of the corners loaded.
 proc tighten_port_hold {corners} {
   set reference [at_mean_arrival clk]

@@ -32,6 +32,19 @@ proc corner_libraries {corner} {
   return $files
 }
 
+# a partition's register count and mean clock arrival from its clk pin, from the summary beside a
+# timing view
+proc partition_registers {partition corner} {
+  set summary [file rootname [partition_view $partition lib $corner]].clock
+  set channel [open $summary]
+  set text [read $channel]
+  close $channel
+  if {![regexp {registers (\d+) mean_arrival ([-\d.]+)} $text -> registers mean]} {
+    error "$summary has no register summary"
+  }
+  return [list $registers $mean]
+}
+
 # A partition's own clock insertion, from the max_clock_tree_path arc of its clk pin in a timing
 # view, at the clock slew at the pin: mean of rise and fall, in the view's time unit.
 proc partition_insertion {view {slew 20.0}} {
@@ -106,11 +119,12 @@ set pin_strap_clearance 0.6
 set band_west_modules {u_ingress u_length_line}
 set band_ring_modules {u_ring_node}
 
-# power grid: rails and M5/M6 straps in the band, M7 to M9 over the whole top
+# power grid: rails and M5/M6 straps in the band, M7 to M9 over the whole top; M8 and M9 at
+# their widest, since the counter alone draws about 186 mA
 set pdn_strap_pitch 10.8
 set pdn_m7_width 0.544
-set pdn_upper_width 1.6
-set pdn_upper_pitch 20.0
+set pdn_upper_width 2.0
+set pdn_upper_pitch 10.0
 
 # placement
 set place_density 0.60
@@ -142,6 +156,7 @@ foreach vt {R L SL} {
 # clock: hand-placed trunk and taps, trees below the register taps only, delay buffers to balance
 set root_buffer BUFx16f_ASAP7_75t_R
 set trunk_buffer BUFx12f_ASAP7_75t_R
+set trunk_step 70.0
 set tap_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_slew 60

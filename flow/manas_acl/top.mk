@@ -102,3 +102,20 @@ manas_acl-check-channels: $(CHANNELS_DB)
 	@grep "^channels:" $(TOP)/channels.rpt
 
 SIGNOFF_INPUTS += $(TOP)/6_final.def $(TOP)/6_final.gds
+
+# Static drop estimate of the top's grid with each partition at the power of its own sign-off run,
+# and its split by layer. It reads the DEF in OpenROAD, whose analysis is the one sign-off uses.
+signoff_power = $(shell awk -F, '$$1 == "$(1)" && $$2 == "power_mw" { print $$3 / 1000 }' runs/signoff.csv)
+IR_TOP_POWER = $(shell awk -F, '$$2 == "power_mw" { power[$$1] = $$3 } END { print (power["manas_acl"] - 4 * power["acl_match"]) / 1000 }' runs/signoff.csv)
+IR_STAGE ?= 6_final
+$(TOP)/ir_split.rpt: $(TOP)/$(IR_STAGE).def $(TOP)/power_sources.toml flow/manas_acl/ir_split.tcl runs/signoff.csv
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(abspath $(filter %.lef,$(TOP_VIEWS)))' STAGE_IN=$< \
+	  SOURCES=$(TOP)/power_sources.toml SPLIT_DIR=$(TOP)/ir_split SPLIT_NETS='VDD VSS' SPLIT_GROUPS='$(IR_GROUPS)' \
+	  PARTITION_POWER='$(foreach index,0 1 2 3,u_match$(index) $(call signoff_power,acl_match)) u_counter $(call signoff_power,acl_counter)' \
+	  TOP_POWER=$(IR_TOP_POWER) $(OPENROAD) -exit -threads $(THREADS) flow/manas_acl/ir_split.tcl > $(TOP)/ir_split.log 2>&1 \
+	  || { tail -n 20 $(TOP)/ir_split.log; exit 1; }
+	cp $(TOP)/ir_split/split.rpt $@
+	cat $@
+
+.PHONY: manas_acl-ir
+manas_acl-ir: $(TOP)/ir_split.rpt
