@@ -80,8 +80,15 @@ The partitions' abstracts now give every supply strap as abutting pieces of
 10.8 um, the pitch of the top's M7 straps (``flow/lib/views.tcl``). The metal
 is the same, and the analysis then draws the current along each strap, one
 point a piece, as the partition draws it from the top's straps. M8 and M9 are
-2 um wide (the kit's widest) every 10 um, a bump feeds every strap of its net
-under its pad, and the top's clock trunk was balanced again on the new grid.
+2 um wide, the kit's widest, M9 every 10 um and M8 every 20 um, a bump feeds
+every strap of its net under its pad, and the top's clock trunk was balanced
+again on the new grid (``runs/closure.rst``).
+
+M8 was first taken every 10 um as well. That layout met timing, but sign-off's
+electrical check found the ring wire from ``ring_in_valid`` across ``u_match1``
+at 366 ps of slew against 320 ps: the 205 um M7 wire over a partition cannot
+be repeated, and twice the M8 above it raised its capacitance to 56.9 fF. With
+M8 every 20 um the worst slew in the top is 232 ps.
 
 .. list-table:: Drop in mV, VSS / VDD
    :header-rows: 1
@@ -103,12 +110,19 @@ under its pad, and the top's clock trunk was balanced again on the new grid.
      - 7.4 / 6.8
      - 3.1 / 2.9
      - 5.4 / 3.6
-   * - 2 um at 10 um, pins in pieces (taken)
+   * - 2 um at 10 um, pins in pieces, trial floorplan
      - 2.4 / 3.3
      - 1.0 / 1.4
      - 1.1 / 1.5
+   * - 2 um, M8 at 20 um and M9 at 10 um, pins in pieces, routed (taken)
+     - 4.0 / 5.4
+     - 1.7 / 2.5
+     - 6.9 / 7.8
 
-With the pieces alone the counter's drop splits as 2.9 mV in M9, 4.5 mV in M8,
+On the routed top the top's own cells read more than on the floorplans, since
+their share now lands on placed cells and their rails: taking out the
+resistance of M1 to M6 brings them from 7.1 to 0.75 mV. With the pieces alone
+the counter's drop splits as 2.9 mV in M9, 4.5 mV in M8,
 4.7 mV in M7 and 2.6 mV in M1 to M6 (each figure the fall when that group's
 resistance is taken out, so they overlap), which the wider mesh then cuts.
 

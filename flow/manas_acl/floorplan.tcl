@@ -136,8 +136,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn_strap_pitch -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn_strap_pitch -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width $pdn_m7_width -spacing 0.32 -pitch $pdn_strap_pitch -offset 3.0
-add_pdn_stripe -grid top -layer M8 -width $pdn_upper_width -spacing $pdn_upper_width -pitch $pdn_upper_pitch -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width $pdn_upper_width -spacing $pdn_upper_width -pitch $pdn_upper_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width $pdn_upper_width -spacing $pdn_upper_width -pitch $pdn_m8_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width $pdn_upper_width -spacing $pdn_upper_width -pitch $pdn_m9_pitch -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -124,7 +124,8 @@ set band_ring_modules {u_ring_node}
 set pdn_strap_pitch 10.8
 set pdn_m7_width 0.544
 set pdn_upper_width 2.0
-set pdn_upper_pitch 10.0
+set pdn_m8_pitch 20.0
+set pdn_m9_pitch 10.0
 
 # placement
 set place_density 0.60
