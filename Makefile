@@ -22,6 +22,7 @@ endef
 
 include tools/tools.mk
 -include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) bench signoff-early $(addprefix signoff-early-,$(LEVELS)) \

@@ -10,34 +10,90 @@ and the ring node of each instance is one hop of it.
 Views
 -----
 
-The Makefile builds every view from a clean checkout. The chip needs the views
-of the top, and the partitions' views serve a hierarchical timing run.
+The chip is built from the hand-off folder, which ``make handoff`` writes from
+the final database of each level into ``build/handoff/`` (``HANDOFF_DIR`` names
+another folder). The folder is built and never committed. Rebuilding it runs
+the flow first where a level's database or views are out of date. The
+partitions' abstracts and timing views are the ones the top was built on, and
+the top's own are written by the same script with the partitions' views of the
+same corner. The chip needs the views of the top, and the partitions' views
+serve a hierarchical timing run.
+
+Each level has a folder of its own, named after the level, with the files
+below. *corner* is ``slow``, ``typical`` or ``fast`` and *mode* is ``func`` or
+``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - *level*\ ``.gds``
+     - Layout. The top's holds the partitions' layout, and the SRAMs stay
+       black boxes.
+   * - *level*\ ``.lef``
+     - Abstract, with signal and supply pins and every occupied layer
+       obstructed over the whole block.
+   * - *level*\ ``_``\ *corner*\ ``.lib``
+     - Timing view, written in a session with that corner alone from the
+       ``func`` constraints without ``set_driving_cell``. ``scan_en`` has no
+       arc, because ``func`` holds it by case analysis.
+   * - *level*\ ``.v``
+     - Netlist after routing, with the scan chains stitched and without fill
+       and tap cells.
+   * - *level*\ ``_``\ *corner*\ ``.spef``
+     - Parasitics, extracted in a session of their own with the corner's
+       extraction rules. The kit has one set of rules for all corners, so the
+       three files are the same.
+   * - *level*\ ``.``\ *mode*\ ``.sdc``
+     - Constraints of the mode, with the history of the partition budgets.
+   * - ``timing/``\ *mode*\ ``_``\ *corner*\ ``/`` (top only)
+     - Flat timing of the whole hierarchy from the hand-off's netlists and
+       parasitics: ``summary.txt`` with the verdict of each check,
+       ``setup.rpt`` and ``hold.rpt`` with the worst paths of each instance
+       and of the top, and one report for each match instance
+       (``u_match0.rpt`` to ``u_match3.rpt``) with the worst setup and hold
+       paths that start or end in it.
+
+A flat timing run is kept whether it passes or not, and the last line of its
+summary gives the verdict. Figures that rest on the typical-only SRAM views are
+estimates.
+
+Identical inputs give identical views. The GDS carries zero time stamps, and
+no other view carries a date. Logs and intermediate files are kept in
+``work/`` inside the hand-off folder, which the manifest does not list.
+
+``manifest.tsv`` at the top of the folder lists every file, one a line, with
+the columns below. It is written last. ``make handoff`` fails and writes no
+manifest when a file is missing, empty or not part of the hand-off, when a GDS
+carries a time stamp, when the pins of a level's abstract or timing views
+differ from the ports of its netlist, when a port other than ``scan_en`` has no
+arc, or when the checkout moved to another commit during the build.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
-   * - View
+   * - Column
      - Contents
-   * - GDS
-     - Layout of each level, the partitions merged into the top.
-   * - LEF
-     - Abstract of each level, with pins, obstructions and supply pins.
-   * - Liberty
-     - Timing view of each level at the slow, typical and fast corners, each
-       written in a session with that corner alone. Beside each partition's
-       view, a one-line summary gives its register count and their mean clock
-       arrival from the ``clk`` pin at that corner.
-   * - netlist
-     - Verilog netlist of each level after routing, with the scan chains
-       stitched.
-   * - SPEF
-     - Extracted parasitics of each level at each corner.
-   * - SDC
-     - Constraints of each level per mode (``func`` and ``shift``) with the
-       history of the partition budgets.
-
-Figures that rest on the typical-only SRAM views are estimates.
+   * - ``file``
+     - Path in the hand-off folder
+   * - ``level``
+     - ``manas_acl``, ``acl_match`` or ``acl_counter``
+   * - ``kind``
+     - ``gds``, ``lef``, ``liberty``, ``netlist``, ``spef``, ``sdc``,
+       ``flat summary``, ``flat setup``, ``flat hold`` or
+       ``flat instance paths``
+   * - ``corner``
+     - Corner, or ``-``
+   * - ``mode``
+     - Mode, or ``-``
+   * - ``sha256``
+     - Checksum of the file
+   * - ``commit``
+     - Commit of the checkout when the build started, with ``-dirty`` when
+       the checkout had changes
 
 
 Outline and layers

@@ -152,6 +152,24 @@ foreach source $sources {
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/hold.rpt
 
+# worst paths that start or end in each instance of PATH_INSTANCES, one report an instance
+foreach inst [env_or PATH_INSTANCES ""] {
+  if {$inst ni $instances} {
+    fail "no level instance $inst"
+  }
+  set cells [get_cells $inst/*]
+  set file $out/$inst.rpt
+  close [open $file w]
+  foreach delay {max min} check {setup hold} {
+    foreach side {from to} {
+      set stream [open $file a]
+      puts $stream "$check, paths $side $inst\n"
+      close $stream
+      report_checks -path_delay $delay -$side $cells -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $file
+    }
+  }
+}
+
 # worst slack and failing endpoints of each context, from the endpoint tables
 proc group_table {delay} {
   global out

@@ -23,8 +23,9 @@ close $summary
 write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) -cell_name $::env(LEVEL) $::env(VIEW_LIB)
 # The top's drop analysis draws a block's current at the centre of each supply pin shape. Each
 # strap is therefore given as abutting pieces of the top's strap pitch, so that the current leaves
-# the top's grid along the strap as the block draws it; the metal is the same.
-if {[info exists ::env(VIEW_LEF)]} {
+# the top's grid along the strap as the block draws it; the metal is the same. The top itself sets
+# no piece, and its supply pins stay whole.
+if {[info exists ::env(VIEW_LEF)] && [info exists pdn_pin_piece]} {
   set block [ord::get_db_block]
   set piece [dbu $pdn_pin_piece]
   foreach net_name {VDD VSS} {
@@ -49,5 +50,7 @@ if {[info exists ::env(VIEW_LEF)]} {
       }
     }
   }
+}
+if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
