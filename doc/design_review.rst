@@ -191,7 +191,7 @@ their record under ``runs/``.
      - The event is raised only with the acknowledge low and held until it
        rises. A core reset that finds the last event still returning to zero
        is kept pending and raised after it.
-     - ``core_reset_twice``
+     - ``core_reset``, its phase of two short resets 2 to 24 cycles apart
    * - AR-3
      - A request is raised at the node just before a core reset is
        synchronized. The ring domain answers it with status 1, the hub opens
@@ -202,7 +202,7 @@ their record under ``runs/``.
        acknowledges one cycle later. The specification states that an access
        answered with status 1 is never made afterwards, and that the node drops
        a response whose tag it does not wait for.
-     - ``reset_race``
+     - ``core_reset``, its phase of raced writes
    * - AR-4
      - The interface gave the close timing one cycle early. The header
        accepted at *t* - 5 reads its burst flag at the edge of the clear, so a

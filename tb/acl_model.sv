@@ -17,11 +17,13 @@ package acl_model;
   // register, the window counter and the flip queue. An update whose hit left the partition at h is
   // surely after a close sampled at edge E when h >= E + UPDATE_AFTER, and may be after it when
   // h >= E - UPDATE_BEFORE. A packet whose flag was read at h (the cycle its hit would leave) surely
-  // sees the flags cleared when h >= E + FLAG_AFTER, and may see them cleared when h >= E + FLAG_BEFORE.
+  // sees the flags cleared when h >= E + FLAG_AFTER, and may see them cleared when h >= E + FLAG_BEFORE,
+  // which is the header accepted at E - 4. Flips queued ahead of the close delay it past FLAG_BEFORE, so a
+  // bench that keeps the flip queues empty around a close may narrow flag_after to FLAG_BEFORE.
   localparam int UPDATE_AFTER = 2;
   localparam int UPDATE_BEFORE = 24;
   localparam int FLAG_AFTER = 26;
-  localparam int FLAG_BEFORE = 0;
+  localparam int FLAG_BEFORE = 4;
 
   // register map
   localparam int TARGET_HUB = 0;
@@ -236,6 +238,7 @@ package acl_model;
     // A backed-up bank queue delays updates past the usual band, so the bench widens it while the
     // ingress has stalled recently, and no crossing is then taken as sure.
     int update_slack;
+    int flag_after;
     spread_t spreads [$];
 
     // outputs of the last check
@@ -273,6 +276,7 @@ package acl_model;
       updates_counted = 0;
       crossing_samples = 0;
       update_slack = 0;
+      flag_after = FLAG_AFTER;
       crossing_fastest = NEVER;
       crossing_slowest = 0;
       core_reset(0);
@@ -548,13 +552,32 @@ package acl_model;
       end
     endfunction
 
+    // With every bank queue and flip queue empty and no close on its way, each flip made in the current
+    // window has reached its stage, so an entry whose bytes surely passed its threshold bursts from now on.
+    function void flips_settled(longint now);
+      longint key;
+      window_t state;
+      int e;
+      if (!windows.first(key)) return;
+      do begin
+        if (int'(key & 64'hffff_ffff) == closes.size()) begin
+          e = int'(key >> 32);
+          state = windows[key];
+          if (!threshold_busy[e] && state.low > longint'(threshold[e]) && state.sure_ready > now) begin
+            state.sure_ready = now;
+            windows[key] = state;
+          end
+        end
+      end while (windows.next(key));
+    endfunction
+
     function bit must_burst(int s, int r, longint act);
       int window_low;
       int window_high;
       window_t state;
       longint flag_read;
       flag_read = act - (HEADER_TO_ACTION - HIT_LEAVES);
-      window_low = closes_up_to(flag_read - FLAG_AFTER);
+      window_low = closes_up_to(flag_read - flag_after);
       window_high = closes_up_to(flag_read - FLAG_BEFORE);
       if (window_low != window_high) return 0;
       state = get_window(s * 256 + r, window_low);
@@ -569,7 +592,7 @@ package acl_model;
       longint flag_read;
       longint latency;
       flag_read = act - (HEADER_TO_ACTION - HIT_LEAVES);
-      window_low = closes_up_to(flag_read - FLAG_AFTER);
+      window_low = closes_up_to(flag_read - flag_after);
       window_high = closes_up_to(flag_read - FLAG_BEFORE);
       if (window_low != window_high) return;
       state = get_window(s * 256 + r, window_low);
@@ -589,7 +612,7 @@ package acl_model;
       window_t state;
       longint flag_read;
       flag_read = act - (HEADER_TO_ACTION - HIT_LEAVES);
-      window_low = closes_up_to(flag_read - FLAG_AFTER);
+      window_low = closes_up_to(flag_read - flag_after);
       window_high = closes_up_to(flag_read - FLAG_BEFORE);
       for (int w = window_low; w <= window_high; w++) begin
         state = get_window(s * 256 + r, w);

@@ -188,6 +188,8 @@ module manas_acl_tb;
   localparam int GENERATE_RANDOM = 1;
 
   packet_t expected [$];
+  result_t watched [longint];
+  bit watching [longint];
   longint packet_seq;
   longint accepted_count;
   longint flushed_count;
@@ -355,6 +357,7 @@ module manas_acl_tb;
           done = 1;
         end else begin
           p = expected.pop_front();
+          if (watching.exists(p.accept)) watched[p.accept] = seen;
           text = model.check_act(p, seen, cycle);
           if (text == "") begin
             done = 1;
@@ -415,6 +418,17 @@ module manas_acl_tb;
     tick_mode = 1;
   endtask
 
+  // the periodic ticks stop, and one more comes gap cycles after the last of them
+  task automatic ticks_off_then_one(int gap);
+    longint edge_time;
+    tick_mode = 0;
+    edge_time = tick_queue.size() > 0 ? tick_queue[$] + gap : cycle + TICK_LEAD;
+    tick_queue.push_back(edge_time);
+    model.tick(edge_time);
+    wait (tick_queue.size() == 0);
+    repeat (2) @(negedge clk);
+  endtask
+
   // ring master
 
   class ring_frame;
@@ -433,6 +447,9 @@ module manas_acl_tb;
   bit tag_busy [256];
   bit tag_done [256];
   bit tag_abandoned [256];
+  // a tag answered across a core reset rests a while, so that a second response with it shows
+  localparam int TAG_REST = 5000;
+  longint tag_answered [256];
   bit [1:0] tag_status [256];
   bit [63:0] tag_data [256];
   longint tag_start [256];
@@ -486,6 +503,8 @@ module manas_acl_tb;
         fail($sformatf("malformed response frame of %0d flits, first %04h", frame.flits.size(), frame.flits[0][15:0]));
       end else if (tag_abandoned[tag]) begin
         fail($sformatf("response with tag %0d, owed to a node that was reset since", tag));
+      end else if (!tag_busy[tag] && cycle - tag_answered[tag] < TAG_REST) begin
+        fail($sformatf("second response with tag %0d, whose request was answered with status %0d", tag, tag_status[tag]));
       end else if (!tag_busy[tag] || tag_done[tag]) begin
         fail($sformatf("response with tag %0d, which no request waits for", tag));
       end else begin
@@ -520,7 +539,7 @@ module manas_acl_tb;
   function automatic int allocate_tag();
     for (int i = 0; i < 256; i++) begin
       next_tag = (next_tag + 1) % 256;
-      if (!tag_busy[next_tag] && !tag_abandoned[next_tag]) begin
+      if (!tag_busy[next_tag] && !tag_abandoned[next_tag] && cycle - tag_answered[next_tag] >= TAG_REST) begin
         tag_busy[next_tag] = 1;
         tag_done[next_tag] = 0;
         return next_tag;
@@ -817,12 +836,16 @@ module manas_acl_tb;
   endtask
 
   // the design drops hdr_ready within a few cycles of the pin and holds it low through the walk
-  task automatic core_reset_checked(real low_ns);
+  task automatic core_reset_checked(real low_ns, real gap_ns = 0.0);
     longint fall;
     longint rise;
     longint ready_again;
     fall = cycle;
     core_reset(low_ns);
+    if (gap_ns > 0.0) begin
+      #(gap_ns);
+      core_reset(low_ns);
+    end
     rise = cycle;
     while (hdr_ready === 1'b1 && cycle < fall + 30) @(negedge clk);
     if (hdr_ready === 1'b1) fail("hdr_ready never fell after the core reset");
@@ -1288,20 +1311,12 @@ module manas_acl_tb;
     traffic(settle);
   endtask
 
-  // After heavy flip traffic every rule with a low threshold crosses it once more in a quiet window
-  // and must then give its burst action. A close lost or doubled in a flip queue leaves that stage's
-  // epoch apart from the counter's, so its flips are dropped and the check fails.
-  task automatic verify_flips();
-    longint close_at;
+  // Every rule with a low threshold crosses it once more and must then give its burst action.
+  task automatic cross_and_burst(string when);
     longint required;
     int crossing [STAGES][$];
     int count;
     bit planned;
-    drain();
-    congested_until = 0;
-    traffic(350);
-    close_window(close_at);
-    wait_for_cycle(close_at + 40);
     count = 0;
     for (int s = 0; s < STAGES; s++) begin
       if (!configured[s]) continue;
@@ -1323,10 +1338,25 @@ module manas_acl_tb;
       end
     end
     play_plan(30);
-    if (count == 0) fail("no rule left to cross its threshold after the flip traffic");
+    if (count == 0) fail($sformatf("no rule left to cross its threshold %s", when));
     else if (model.burst_required - required < count)
-      fail($sformatf("%0d of %0d hits after a crossing were required to burst", model.burst_required - required, count));
-    else note($sformatf("%0d rules crossed and burst after the flip traffic", count));
+      fail($sformatf("%0d of %0d hits after a crossing %s were required to burst", model.burst_required - required, count, when));
+    else note($sformatf("%0d rules crossed and burst %s", count, when));
+  endtask
+
+  // After heavy flip traffic the crossings are made first in the window of the last close. A rule that
+  // flipped in that window does not flip again, so a flip message lost in the traffic shows as a missing
+  // burst. A close lost or doubled in a flip queue leaves that stage's epoch apart from the counter's, so
+  // the crossings after one more close fail as well.
+  task automatic verify_flips();
+    longint close_at;
+    drain();
+    congested_until = 0;
+    traffic(350);
+    cross_and_burst("in the window of the flip traffic");
+    close_window(close_at);
+    wait_for_cycle(close_at + 40);
+    cross_and_burst("after the flip traffic");
   endtask
 
   task automatic run_burst();
@@ -1457,6 +1487,41 @@ module manas_acl_tb;
       wait_for_cycle(close_at + 40);
       check_register(counter_address(1, s, e));
     end
+
+    // Around a close at t the header accepted at t - 5 still reads the old window's flag and the one
+    // accepted at t - 4 reads none. With nothing else in the flip queues the model is held to that edge.
+    traffic(300);
+    for (int k = 0; k < 2; k++) begin
+      bit planned;
+      plan_hit(s, d, 1500, planned);
+      if (!planned) fail($sformatf("no header hits stage %0d rule %0d", s, d));
+      play_plan(40);
+      model.flag_after = FLAG_BEFORE;
+      close_window(close_at);
+      wait_for_cycle(close_at - 7);
+      #(0.1 * period_ns);
+      for (int lead = 5; lead >= 4; lead--) begin
+        watching[close_at - lead] = 1;
+        plan_hit(s, d, 16, planned);
+        if (!planned) fail($sformatf("no header hits stage %0d rule %0d", s, d));
+      end
+      wait_for_cycle(close_at + 40);
+      model.flag_after = FLAG_AFTER;
+      for (int lead = 5; lead >= 4; lead--) begin
+        bit [63:0] word;
+        bit [31:0] want;
+        word = model.action[s][d];
+        want = lead == 5 ? word[63:32] : word[31:0];
+        if (!watched.exists(close_at - lead)) begin
+          fail($sformatf("no header was accepted at t - %0d of the close at %0d", lead, close_at));
+        end else if (watched[close_at - lead].hit != 4'(1 << s) || watched[close_at - lead].index[8*s +: 8] != 8'(d)
+                     || watched[close_at - lead].action != want) begin
+          fail($sformatf("header accepted at t - %0d of the close at %0d: hit %b index %08h action %08h, expected rule %0d with its %s action %08h",
+                         lead, close_at, watched[close_at - lead].hit, watched[close_at - lead].index, watched[close_at - lead].action,
+                         d, lead == 5 ? "burst" : "normal", want));
+        end
+      end
+    end
   endtask
 
   // an exact key of its own, so that a header can hit each rule of the stage alone
@@ -1486,6 +1551,7 @@ module manas_acl_tb;
   localparam int FLAG_EVERY = 0;
   localparam int FLAG_EVEN = 1;
   localparam int FLAG_ODD = 2;
+  localparam int DENSE_WINDOWS = 20;
   int flag_rules [3][STAGES][$];
 
   // every rule of every stage once, each stage alone so that its action is the merged one
@@ -1611,6 +1677,211 @@ module manas_acl_tb;
       check_register(counter_address(0, 0, bank));
       check_register(counter_address(0, STAGES - 1, RULES - 8 + bank));
     end
+  endtask
+
+  // A header that rule r of stage s accepts in every field but f, and that no lower rule of the stage
+  // matches, so that a field word bit of r stuck at 1 makes r win.
+  function automatic bit near_miss_header(int s, int r, int f, output bit [255:0] header);
+    int target [STAGES];
+    bit [3:0] hit;
+    bit [31:0] index;
+    bit unknown;
+    bit good;
+    bit [5:0] v;
+    for (int k = 0; k < STAGES; k++) target[k] = configured[k] ? -1 : -2;
+    target[s] = r;
+    for (int tries = 0; tries < 400; tries++) begin
+      header = rules.header_for(random, target, random.wide());
+      if (f < 4) begin
+        do v = rules.keys[random.range(0, rules.keys.size() - 1)]; while (v == rules.value[s][r][f]);
+      end else begin
+        v = 6'(rules.reject[s][r][f]);
+      end
+      header[4 * int'(rules.offset[s][f]) +: 6] = v;
+      good = !rules.accepts(s, r, f, int'(v));
+      for (int g = 0; g < FIELDS; g++)
+        if (g != f && !rules.accepts(s, r, g, int'(header[4 * int'(rules.offset[s][g]) +: 6]))) good = 0;
+      model.lookup(header, hit, index, unknown);
+      if (unknown || (hit[s] && int'(index[8*s +: 8]) <= r)) good = 0;
+      if (good) return 1;
+    end
+    return 0;
+  endfunction
+
+  // crossings of all four stages at once, shuffled; a set of rules that no one header hits goes one by one
+  task automatic plan_dense_crossings(int lists [STAGES][$], int length);
+    int order [STAGES][$];
+    int target [STAGES];
+    int longest;
+    planned_t p;
+    longest = 0;
+    for (int s = 0; s < STAGES; s++) begin
+      order[s] = lists[s];
+      order[s].shuffle();
+      if (order[s].size() > longest) longest = order[s].size();
+    end
+    p.valid = 1;
+    p.length = 14'(length);
+    for (int k = 0; k < longest; k++) begin
+      for (int s = 0; s < STAGES; s++) target[s] = k < order[s].size() ? order[s][k] : -1;
+      if (header_for_targets(target, p.header)) begin
+        plan.push_back(p);
+      end else begin
+        for (int s = 0; s < STAGES; s++) begin
+          bit planned;
+          if (target[s] < 0) continue;
+          plan_hit(s, target[s], length, planned);
+          if (!planned) fail($sformatf("no header hits stage %0d rule %0d alone", s, target[s]));
+        end
+      end
+    end
+  endtask
+
+  // Rules of the dense run take one 64-rule piece in each stage, a different piece in every stage, so
+  // that each bank holds eight rules of every stage. Each rule has an exact key in fields 0 to 3 and
+  // rejects one value in one of fields 4 to 9.
+  task automatic run_dense();
+    int dense [STAGES][$];
+    int skipped;
+    int headers;
+    planned_t p;
+    longint close_at;
+    bit [31:0] fixed_slot;
+    fixed_slot = '0;
+    for (int s = 0; s < STAGES; s++)
+      for (int f = 0; f < 4; f++) fixed_slot[rules.offset[s][f] / 2] = 1;
+    for (int s = 0; s < STAGES; s++) begin
+      int free [$];
+      // a rejected value only where no field 0 to 3 of any stage shares the slot, so that every rule stays hittable
+      for (int f = 4; f < FIELDS; f++) begin
+        int slot;
+        slot = rules.offset[s][f] / 2;
+        if (!fixed_slot[slot] && !(rules.offset[s][f][0] && (slot == 31 || fixed_slot[slot + 1]))) free.push_back(f);
+      end
+      rule_window[s] = 64 * ((s + 1) % 4);
+      for (int r = rule_window[s]; r < rule_window[s] + 64 && r < RULES; r++) begin
+        make_distinct_rule(s, r);
+        if (free.size() > 0) begin
+          int values [$];
+          int f;
+          f = free[r % free.size()];
+          rules.field_values(s, f, values);
+          rules.reject[s][r][f] = values[random.range(0, values.size() - 1)];
+        end
+        dense[s].push_back(r);
+      end
+    end
+    for (int s = 0; s < STAGES; s++) setup_stage(s);
+    default_traffic();
+    generate_mode = GENERATE_IDLE;
+
+    // near misses, one field at a time
+    skipped = 0;
+    headers = 0;
+    p.valid = 1;
+    p.length = 14'd64;
+    for (int s = 0; s < STAGES; s++) begin
+      foreach (dense[s][i]) begin
+        for (int f = 0; f < FIELDS; f++) begin
+          if (f >= 4 && rules.reject[s][dense[s][i]][f] < 0) continue;
+          if (near_miss_header(s, dense[s][i], f, p.header)) begin
+            plan.push_back(p);
+            headers++;
+          end else begin
+            skipped++;
+          end
+        end
+      end
+      play_plan(20);
+    end
+    note($sformatf("%0d near-miss headers, %0d rule fields with no header that misses in that field alone", headers, skipped));
+    if (skipped > headers / 10) fail($sformatf("%0d rule fields with no near-miss header", skipped));
+    drain();
+
+    // Crossings in all four stages at once, so that every bank sends flips of every stage together. Once
+    // the queues are empty every crossed rule must burst, each stage alone so that its action is the merged one.
+    for (int s = 0; s < STAGES; s++) begin
+      flag_rules[FLAG_EVERY][s] = dense[s];
+      foreach (dense[s][i]) set_threshold(s, dense[s][i], 900);
+    end
+    set_window(1);
+    for (int w = 0; w < DENSE_WINDOWS; w++) begin
+      longint required;
+      int crossed;
+      close_window(close_at);
+      wait_for_cycle(close_at + 40);
+      plan_dense_crossings(dense, 1500);
+      drain();
+      model.flips_settled(cycle);
+      required = model.burst_required;
+      plan_each_stage(100);
+      drain();
+      crossed = 0;
+      for (int s = 0; s < STAGES; s++) crossed += dense[s].size();
+      if (model.burst_required - required < crossed)
+        fail($sformatf("window %0d: %0d of %0d crossed rules were required to burst", w, model.burst_required - required, crossed));
+    end
+
+    // With a close in every cycle, ten flips of one stage keep its flip queue above eight places, so the
+    // banks hold. Four more updates of that stage queue up in each bank meanwhile. When the ticks stop,
+    // the banks start again with the flip queue still holding eight, and issue four rounds of eight flips.
+    // The second time one more close is sent into those rounds, so that a message lost or read twice there
+    // also shows in the stage's epoch.
+    for (int k = 0; k < 2 * STAGES; k++) begin
+      int s;
+      int queued [$];
+      int spare [$];
+      s = k % STAGES;
+      for (int b = 0; b < BANKS; b++) begin
+        int taken;
+        taken = 0;
+        foreach (dense[s][i]) begin
+          if (bank_of(s, dense[s][i]) != b) continue;
+          if (taken < 4) queued.push_back(dense[s][i]);
+          else spare.push_back(dense[s][i]);
+          taken++;
+        end
+      end
+      congested_until = cycle + 1000000;
+      ticks_on(1);
+      traffic(TICK_LEAD + 10);
+      for (int k = 0; k < 10; k++) plan_rules(s, '{spare[k]}, 1500);
+      play_plan(20);
+      plan_rules(s, queued, 1500);
+      play_plan(10);
+      if (k < STAGES) ticks_off();
+      else ticks_off_then_one(5 + 2 * s);
+      verify_flips();
+    end
+
+    // A bank held by a full flip queue takes every update already in the pipeline behind the stall, about
+    // eleven headers of four updates, so its queue fills past 42 of its 48 places. Every count is read back.
+    for (int b = 0; b < BANKS; b++) begin
+      int filler;
+      int target [STAGES];
+      filler = b % STAGES;
+      congested_until = cycle + 1000000;
+      ticks_on(1);
+      traffic(TICK_LEAD + 10);
+      for (int k = 0; k < 10; k++) plan_rules(filler, '{dense[filler][(5 * k + b) % dense[filler].size()]}, 1500);
+      play_plan(20);
+      p.length = 14'(random.range(64, 1500));
+      for (int k = 0; k < 24; k++) begin
+        for (int s = 0; s < STAGES; s++) begin
+          int on_bank [$];
+          foreach (dense[s][i]) if (bank_of(s, dense[s][i]) == b) on_bank.push_back(dense[s][i]);
+          target[s] = on_bank[random.range(0, on_bank.size() - 1)];
+        end
+        if (header_for_targets(target, p.header)) plan.push_back(p);
+        else fail($sformatf("no header hits rules %0d, %0d, %0d and %0d of bank %0d", target[0], target[1], target[2], target[3], b));
+      end
+      // the hold lasts while every cycle closes a window, so the ticks stop before the plan can drain
+      traffic(40);
+      ticks_off();
+      drain();
+    end
+    congested_until = 0;
+    read_counters(ENTRIES, 0);
   endtask
 
   task automatic run_idle_windows();
@@ -1786,6 +2057,181 @@ module manas_acl_tb;
     write_enable(s, active_mask(s));
     configured[s] = 1;
     traffic(500);
+  endtask
+
+  // a request outside the model, answered through raced_answer or peek_register
+  task automatic send_request(bit write, bit [15:0] address, bit [63:0] data, output int tag);
+    ring_frame frame;
+    while (dut_busy) @(negedge clk);
+    dut_busy = 1;
+    ring_requests++;
+    tag = allocate_tag();
+    tag_node[tag] = 0;
+    frame = request_frame(write, address, data, dut_hops(), tag);
+    frame.gap = 1;
+    tx_queue.push_back(frame);
+  endtask
+
+  task automatic peek_register(bit [15:0] address, output bit [63:0] data);
+    int tag;
+    bit got;
+    send_request(0, address, '0, tag);
+    wait_tag(tag, 4000, got);
+    data = tag_data[tag];
+    if (!got) fail($sformatf("no response to the read of %04h", address));
+    else if (tag_status[tag] != 0) fail($sformatf("read of %04h answered status %0d", address, tag_status[tag]));
+    tag_busy[tag] = 0;
+    dut_busy = 0;
+  endtask
+
+  // The answer to a request sent across core resets. Its tag rests afterwards, so that a second response
+  // with it shows. A node that never answers is freed with a ring reset, so that the sweep goes on.
+  task automatic raced_answer(int tag, bit write, bit [15:0] address, output bit [1:0] status);
+    bit got;
+    string access;
+    access = $sformatf("%s of %04h sent across a core reset", write ? "write" : "read", address);
+    wait_tag(tag, 3000, got);
+    status = 2'd3;
+    if (!got) begin
+      fail({access, " got no answer"});
+      ring_reset(4);
+      repeat (10) @(negedge ring_clk);
+      ring_reset_active = 0;
+    end else begin
+      status = tag_status[tag];
+      if (status > 2'd1) fail($sformatf("%s answered status %0d", access, status));
+      else if ((status == 2'd1 || write) && tag_data[tag] != 0) fail($sformatf("%s answered status %0d with data %016h", access, status, tag_data[tag]));
+      tag_answered[tag] = cycle;
+    end
+    tag_busy[tag] = 0;
+    dut_busy = 0;
+  endtask
+
+  // registers written across resets: window length, a profile of stage 0 and a threshold
+  localparam int RACED_WINDOW = 0;
+  localparam int RACED_PROFILE = 1;
+  localparam int RACED_THRESHOLD = 2;
+
+  function automatic bit [15:0] raced_address(int kind, int rule);
+    case (kind)
+      RACED_WINDOW: return {3'd0, 13'h1};
+      RACED_PROFILE: return match_address(0, 'h10 + rule % FIELDS);
+      default: return counter_address(2, rule % STAGES, rule);
+    endcase
+  endfunction
+
+  function automatic bit [15:0] raced_read_address(int kind, bit [15:0] address);
+    return kind == RACED_THRESHOLD ? counter_address(1, int'(address[9:8]), int'(address[7:0])) : address;
+  endfunction
+
+  function automatic bit [63:0] raced_value(int kind);
+    case (kind)
+      RACED_WINDOW: return 64'(random.range(1, 16'hffff));
+      RACED_PROFILE: return 64'(random.range(1, 63));
+      default: return 64'(random.range(0, 32'h7fff_ffff));
+    endcase
+  endfunction
+
+  function automatic bit [63:0] raced_field(int kind, bit [63:0] data);
+    return kind == RACED_THRESHOLD ? 64'(data[62:31]) : data;
+  endfunction
+
+  function automatic bit [63:0] model_register(int kind, bit [15:0] address);
+    case (kind)
+      RACED_WINDOW: return 64'(model.window_length);
+      RACED_PROFILE: return 64'(model.profile[0][int'(address[3:0])]);
+      default: return 64'(model.threshold[int'(address[9:8]) * 256 + int'(address[7:0])]);
+    endcase
+  endfunction
+
+  // A write answered with status 1 is never made afterwards, so after the walk its register holds what the
+  // model holds, the reset value. One answered with status 0 was made before the reset or after it, so the
+  // register holds the reset value or the written one, and the model follows what is read.
+  task automatic settle_raced_write(int kind, bit [15:0] address, bit [63:0] value, bit [1:0] status);
+    bit [63:0] data;
+    bit [63:0] field;
+    bit [63:0] expected;
+    string text;
+    if (status > 2'd1) return;
+    peek_register(raced_read_address(kind, address), data);
+    field = raced_field(kind, data);
+    expected = model_register(kind, address);
+    if (status == 2'd1) begin
+      if (field != expected) fail($sformatf("write %04h of %0h answered with status 1 was made: reads %0h after the walk, expected %0h", address, value, field, expected));
+    end else if (field == value && field != expected) begin
+      model.request_sent(1, address, value, cycle);
+      text = model.write_done(address, value, 2'd0, '0, cycle, cycle);
+      if (text != "") fail(text);
+    end else if (field != expected) begin
+      fail($sformatf("write %04h of %0h answered with status 0 reads %0h after the walk, expected %0h or the value", address, value, field, expected));
+    end
+  endtask
+
+  // One write raced against core resets. The pin falls lead_ns after the frame's first flit leaves the
+  // master, and with gap_ns set it falls again gap_ns after it first rose.
+  task automatic raced_write(int kind, int rule, real lead_ns, real gap_ns, output bit [1:0] status);
+    int tag;
+    bit [15:0] address;
+    bit [63:0] value;
+    address = raced_address(kind, rule);
+    value = raced_value(kind);
+    send_request(1, address, value, tag);
+    @(tx_started);
+    #(lead_ns);
+    fork
+      core_reset_checked(2.2 * period_ns, gap_ns);
+      raced_answer(tag, 1, address, status);
+    join
+    traffic(40);
+    settle_raced_write(kind, address, value, status);
+
+    // a normal access afterwards, with no ring reset
+    write_register(address, raced_value(kind));
+    check_register(raced_read_address(kind, address));
+  endtask
+
+  task automatic run_reset_race();
+    bit [1:0] status;
+    int answers [4];
+    default_traffic();
+    valid_percent = 40;
+    answers = '{0, 0, 0, 0};
+
+    // The last flit enters the node 22 clk cycles after the first leaves the master, and the node raises the
+    // request one ring clock later. The event of a pin that falls 8 to 24 cycles after the first flit reaches
+    // the ring domain from before the request is taken to after the hub has made it.
+    for (int step = 0; step <= 32; step++) begin
+      raced_write(step % 3, random.range(0, RULES - 1), (8.3 + 0.5 * step) * period_ns, 0.0, status);
+      answers[status]++;
+    end
+    if (answers[0] == 0 || answers[1] == 0) fail("the raced reset never fell on both sides of the request");
+
+    // The same race behind a short reset 18 cycles earlier, whose acknowledge is still on its way back when
+    // the raced reset comes, so that the hub may be open while the raced event travels to the ring domain.
+    for (int step = 0; step <= 28; step++) begin
+      raced_write(step % 3, random.range(0, RULES - 1), (0.3 + 0.5 * step) * period_ns, 18.0 * period_ns, status);
+      answers[status]++;
+    end
+    note($sformatf("raced writes answered: %0d with status 0, %0d with status 1, %0d not at all", answers[0], answers[1], answers[3]));
+  endtask
+
+  task automatic run_core_reset_twice();
+    bit [1:0] status;
+    int answers [4];
+    default_traffic();
+    valid_percent = 40;
+    answers = '{0, 0, 0, 0};
+
+    // The second pulse falls 2 to 24 cycles after the first rises, in four phases of ring_clk. The frame
+    // starts with the first pulse, so the node takes the request between the two resets or just after them.
+    for (int gap = 2; gap <= 24; gap += gap < 10 ? 2 : 1) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        raced_write((gap + phase) % 3, random.range(0, RULES - 1), (0.3 + phase) * period_ns, gap * period_ns, status);
+        answers[status]++;
+      end
+    end
+    note($sformatf("writes across two resets answered: %0d with status 0, %0d with status 1, %0d not at all", answers[0], answers[1], answers[3]));
+    if (answers[0] == 0 || answers[1] == 0) fail("the two resets never fell on both sides of the request");
   endtask
 
   task automatic run_ring_reset();
@@ -2130,6 +2576,7 @@ module manas_acl_tb;
       tag_busy[i] = 0;
       tag_done[i] = 0;
       tag_abandoned[i] = 0;
+      tag_answered[i] = -TAG_REST;
       tag_node[i] = 0;
     end
     for (int s = 0; s < STAGES; s++) begin
@@ -2176,8 +2623,13 @@ module manas_acl_tb;
       "read_race": run_read_race();
       "burst": run_burst();
       "idle_windows": run_idle_windows();
+      "dense": run_dense();
       "flags": run_flags();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_reset_race();
+        run_core_reset_twice();
+      end
       "ring_reset": run_ring_reset();
       "ring_chain": run_ring_chain();
       default: fail({"unknown test ", test});
