@@ -85,13 +85,14 @@ build/acl_match/3_place.v: build/acl_match/3_place.odb scripts/write_netlist.tcl
 ci: check synth signoff-early equivalence $(CI_FLOW_TARGETS)
 
 # whole sign-off, partitions first so that the top's levels check finds their runs, then the
-# project's own checks; the bump sources in signoff/ must be those of the routed top
+# project's own checks; the bump sources in signoff/ must be those of the routed top, and
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff: $(SIGNOFF_INPUTS) build/manas_acl/power_sources.toml
 	status=0; \
 	grep -v '^#' signoff/manas_acl.bumps.toml | cmp -s - build/manas_acl/power_sources.toml \
 		|| { echo "signoff/manas_acl.bumps.toml is not the routed top's bump list"; status=1; }; \
 	for level in $(PARTITIONS) manas_acl; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
