@@ -185,6 +185,42 @@ extraction.
      - 0
      - 0
      - 163,749
+   * - ``manas_acl-ir``
+     - top
+     - drop estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``closure``
+     - match
+     - final, flow
+     - +57.0
+     - 0
+     - +14.7
+     - 783
+     - 0
+     - 17,916
+   * - ``closure``
+     - counter
+     - final, flow
+     - -0.8
+     - -0.8
+     - +8.2
+     - 57
+     - 0
+     - 13,622
+   * - ``closure``
+     - top
+     - final, flow
+     - +30.4
+     - 0
+     - +3.8
+     - 2
+     - 0
+     - 163,710
    * - ``ci-clean-clone``
      - all
      - source checks
@@ -196,6 +232,8 @@ extraction.
      - \-
 
 The top's area includes its partitions' outlines. Flat timing across the
-hierarchy is recorded in ``manas_acl-eco``. ``signoff.csv`` holds the main
+hierarchy is recorded in ``manas_acl-eco`` and, for the present layouts, in
+``closure``. The flow's own hold figure of the top at the fast corner is taken
+with both corners loaded; sign-off reads each corner alone. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of each level, written by ``signoff run
 --record``.
