@@ -16,12 +16,12 @@ SRAM_LIBS_acl_counter = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 SRAM_LEFS_acl_match = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LEFS_acl_counter = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-# the top reads the partitions as black boxes, with their slow views once these exist
+# The top reads the partitions as black boxes without timing. Read only once they existed, their
+# views made a clean build and a later one synthesize the top differently.
 BLACKBOX_manas_acl = acl_match acl_counter
 CLOCKS_manas_acl = clk ring_clk
 CLOCKS_acl_match = clk
 CLOCKS_acl_counter = clk
-PARTITION_LIBS_manas_acl = $(wildcard build/acl_match/acl_match_slow.lib build/acl_counter/acl_counter_slow.lib)
 
 synth_command = $(SYNTH) tools/synth.tcl -platform $(PLATFORM_DIR) -top $(1) -out build/$(1) -threads $(THREADS) -vt '$(SYNTH_VT)' \
 	-sdc constraints/$(1).func.sdc -macros '$(SRAM_LIBS_$(1)) $(PARTITION_LIBS_$(1))' -lefs '$(SRAM_LEFS_$(1))' \
