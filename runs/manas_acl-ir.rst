@@ -117,11 +117,12 @@ M8 every 20 um the worst slew in the top is 232 ps.
    * - 2 um, M8 at 20 um and M9 at 10 um, pins in pieces, routed (taken)
      - 4.0 / 5.4
      - 1.7 / 2.5
-     - 6.9 / 7.8
+     - 5.9 / 6.8
 
 On the routed top the top's own cells read more than on the floorplans, since
-their share now lands on placed cells and their rails: taking out the
-resistance of M1 to M6 brings them from 7.1 to 0.75 mV. With the pieces alone
+their share now lands on placed cells and their rails: on the final top
+(``make manas_acl-ir``) taking out the resistance of M1 to M6 brings them from
+6.8 to 1.4 mV (VDD), while M7, M8 and M9 each take about 1 mV off. With the pieces alone
 the counter's drop splits as 2.9 mV in M9, 4.5 mV in M8,
 4.7 mV in M7 and 2.6 mV in M1 to M6 (each figure the fall when that group's
 resistance is taken out, so they overlap), which the wider mesh then cuts.
