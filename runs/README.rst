@@ -214,13 +214,22 @@ extraction.
      - 13,622
    * - ``closure``
      - top
-     - final, flow
+     - final, flow, views read
      - +30.4
      - 0
      - +3.8
      - 2
      - 0
      - 163,710
+   * - ``closure``
+     - top
+     - final, flow, black boxes
+     - +13.6
+     - 0
+     - +3.1
+     - 1
+     - 0
+     - 163,690
    * - ``ci-clean-clone``
      - all
      - source checks

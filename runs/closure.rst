@@ -47,37 +47,51 @@ earlier in a partition. The balance now aims at the partitions' mean arrival
 from the summary beside each view, so the top's registers sit at the chip's
 mean.
 
+The top's synthesis read the partitions' slow views when they existed. A clean
+build synthesizes the top before the partitions are laid out, so the clean
+checkout of ``make signoff`` gave another top netlist than the incremental
+builds of this pass, and another layout. The top now reads the partitions as
+black boxes without timing in every build (``tools/README.rst``). After that
+change, the top, the match partition and the counter of the incremental build
+and of the clean build are the same bytes (DEF and GDS compared).
+
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure (flow, slow corner unless named)
      - first run on the new grid
-     - final
+     - with the top's synthesis reading the views
+     - final, black boxes
    * - reference against chip mean at the ECO
      - 504.1 / 459.9 ps
      - 515.4 / 501.6 ps
+     - 520.5 / 514.8 ps
    * - port paths below 10 ps, delay cells, left after the ECO
      - 551, 405, 544
      - 187, 187, 0
+     - 1, 1, 0
    * - setup after the ECO
      - -10.0 ps
      - +30.4 ps
+     - +13.6 ps
    * - hold at the fast corner, flow's own view
      - +8.6 ps
      - +3.8 ps
+     - +3.1 ps
 
-Quick sign-off of the final top (``--only slack,electrical``): setup +38.5 ps,
-hold +8.4 ps, worst slew 232 ps against 320 ps. The run before it, with M8
-every 10 um, met timing but failed the slew limit on one wire across
-``u_match1`` (``runs/manas_acl-ir.rst``).
+Quick sign-off of the middle layout (``--only slack,electrical``): setup
++38.5 ps, hold +8.4 ps, worst slew 232 ps against 320 ps. The run before it,
+with M8 every 10 um, met timing but failed the slew limit on one wire across
+``u_match1`` (``runs/manas_acl-ir.rst``). The final layout's sign-off figures
+are in ``runs/release.rst``.
 
 Flat timing
 -----------
 
-``make check-flat`` on these layouts, every ``acl_match`` instance and
-``acl_counter`` with its own parasitics under the top, passed in all six
-contexts:
+``make check-flat`` on the middle layout of the top, every ``acl_match``
+instance and ``acl_counter`` with its own parasitics under the top, passed in
+all six contexts (the final layout's flat figures are in ``runs/release.rst``):
 
 .. list-table::
    :header-rows: 1
