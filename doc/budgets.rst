@@ -11,16 +11,15 @@ own share, so the outside and inside budgets of a port add up to 970 ps. One
 ``acl_match`` budget is set by the instance that needs most time outside.
 
 The budgets below are the first ones, derived from the top floorplan before any
-layout. They are revised once, from the first flat run with extracted
-parasitics across both levels, and both sets stay in the history at the end of
-this document.
+layout. They were revised once, from the first flat run with extracted
+parasitics across both levels, and both sets are kept under `Budget history`_.
 
 
 Floorplan used for the budgets
 ------------------------------
 
-The top is 364 um wide and 546 um tall (see the specification, section
-Floorplan). Coordinates are in um from the south-west corner of the die.
+The top is 364 um wide and 546 um tall, as derived in the plan (Floorplan).
+Coordinates are in um from the south-west corner of the die.
 
 .. list-table:: Placements
    :header-rows: 1
@@ -51,12 +50,10 @@ Floorplan). Coordinates are in um from the south-west corner of the die.
      - R0
      - north and south
 
-The middle band runs from y = 212 to y = 334. Its west end (x below 83.5) holds
-the skid buffer, the issue register, the length line and the reset registers.
-Its east end holds the config hub, the ring node and the merge and ``act_*``
-registers. On the pin edge of a match partition the ``hdr_*`` pins take the
-40 um at the west end and the ``res_*`` pins the east end, with the ``upd_*``,
-``flip_*`` and ``cfg_*`` pins between them.
+The middle band runs from y = 212 to y = 334, and its west end lies at x below
+83.5. The units at the band ends and the pin order of a match partition are
+given in the plan (Floorplan). The ``hdr_*`` pins take the 40 um at the west
+end of a match partition's pin edge.
 
 
 Wire delay
@@ -96,7 +93,8 @@ output, 140 ps of wire and 30 ps for the four-way split, 252 ps with the
 derate. The ``hdr_*`` input delay is 550 ps, which leaves about 300 ps for
 detours in the gaps and for skew between the top register and the partition.
 Inside the partition 420 ps remain for a pin to header register path of one or
-two buffers.
+two buffers. The first flat run moved this budget to 650 ps, which
+``constraints/acl_match.func.sdc`` now carries (see `Budget history`_).
 
 
 Links between partitions
@@ -138,7 +136,8 @@ must then drive ``flip_*`` from its flip registers placed at the pins.
 Functional mode budgets
 -----------------------
 
-The partitions' ports on ``clk`` at 1000 ps.
+Every partition port is on ``clk``, with a period of 1000 ps. The ``hdr_*``
+row gives the first budget, now 650 ps outside and 320 ps inside.
 
 .. list-table:: ``acl_match`` (ps)
    :header-rows: 1
@@ -285,12 +284,8 @@ In shift mode every port of both partitions has 4000 ps outside, 40% of the
 Top ports
 ---------
 
-The top's budgets are the specification's and stand in the locked limits: 650 ps
-for the parser ports, 450 ps for ``act_*``, 500 ps for ``tick``, 1.8 ns of the
-4 ns ``ring_clk`` period for the ring ports and 40% of the clock for the scan
-ports. ``rst_n`` and ``ring_rst_n`` are asynchronous and carry a maximum delay
-of 1.0 ns to their synchronizers, and so does every crossing between ``clk`` and
-``ring_clk``.
+The top's own port delays, and the bound on its resets and clock crossings,
+stand in its locked limits and are given in the plan (Constraints).
 
 
 Budget history
@@ -356,6 +351,12 @@ because the east pair lies farthest from the parser ports and its registers
 are clocked earliest of the four. The path inside is one register stage, so the
 partition gives the 70 ps up with ease: the flat run shows 199 ps of setup slack
 through the pins of ``u_match3``, which leaves about 169 ps against the new
-650 ps budget. The constraints and ``signoff/acl_match.toml`` carry 650 ps
-from the layout pass of ``runs/closure.rst`` on, which placed and routed every
-level again with it.
+650 ps budget. ``constraints/acl_match.func.sdc`` and
+``signoff/acl_match.toml`` carry 650 ps from the layout pass of
+``runs/closure.rst`` on, which placed and routed every level again with it.
+
+Before this revision the scan data ports of both partitions had already
+changed twice. They started at 400 ps outside, as ``scan_en`` has, went to
+600 ps because the top passes them straight from its own 400 ps ports, and went
+to 700 ps after the first top route (``runs/manas_acl-route.rst``), for the
+reason given under `Functional mode budgets`_.

@@ -1,10 +1,419 @@
 Integration
 ===========
 
-Manas-ACL is delivered as one hardened block, ``manas_acl``, with its two
-hardened partitions ``acl_match`` and ``acl_counter`` inside. The die carries
-eight instances, one per ingress pipeline. The register ring is daisy-chained,
-and the ring node of each instance is one hop of it.
+Manas-ACL is delivered as one hardened block, ``manas_acl``. It holds four
+instances of the match partition ``acl_match`` and one of the counter partition
+``acl_counter``, each hardened on its own, with the 60 SRAMs inside them. The
+die carries eight instances of the block, one per ingress pipeline. The
+register ring is daisy-chained through all eight, and the ring node of each
+instance is one hop of it.
+
+
+Outline and layers
+------------------
+
+The block is a rectangle of 366.660 um by 549.990 um, taller than wide, and is
+placed unrotated so that its pins face the edges listed below. It uses M1 to M7
+for signals and M7 to M9 for power. Its abstract obstructs M1 to M9 and the
+threshold-voltage layers over the whole area, so no chip wire or cell may stand
+over the block, and chip wires reach only its edge pins.
+
+
+Pins and edges
+--------------
+
+The table gives the pins as the abstract of the hand-off (``manas_acl.lef``)
+places them. Positions are pin centres in um from the block's south-west
+corner, measured along the edge. On the west and east edges the pins alternate
+between M4 and M6. The port functions are given in the interface specification
+(Top-level ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 10 36
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``clk``
+     - west
+     - M4
+     - 303.6
+   * - ``rst_n``
+     - west
+     - M4
+     - 330.2
+   * - ``hdr_valid``, ``hdr_ready``, ``hdr_data[255:0]``, ``hdr_len[13:0]``
+     - west
+     - M4, M6
+     - 274.6 to 322.1
+   * - ``act_valid``, ``act_action[31:0]``, ``act_hit[3:0]``,
+       ``act_index[31:0]``
+     - east
+     - M4, M6
+     - 219.8 to 330.2
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``tick``
+     - north
+     - M7
+     - 296.5 to 357.6
+   * - ``scan_en``
+     - south
+     - M7
+     - 182.9
+   * - ``scan_in`` and ``scan_out`` [5:0]
+     - west
+     - M4, M6
+     - 219.8 to 329.8
+   * - ``scan_in`` and ``scan_out`` [23:12]
+     - west
+     - M4, M6
+     - 340.5 to 342.0
+   * - ``scan_in`` and ``scan_out`` [47:36]
+     - west
+     - M4, M6
+     - 207.9 to 209.5
+   * - ``scan_in`` and ``scan_out`` [11:6]
+     - east
+     - M4, M6
+     - 220.9 to 277.5
+   * - ``scan_in`` and ``scan_out`` [35:24]
+     - east
+     - M4, M6
+     - 340.5 to 342.0
+   * - ``scan_in`` and ``scan_out`` [59:48]
+     - east
+     - M4, M6
+     - 207.9 to 209.5
+   * - ``scan_in`` and ``scan_out`` [123:60]
+     - east
+     - M4, M6
+     - 215.1 to 334.5
+
+The ring and tick pins lie above the north-east match partition, and
+``scan_en`` lies below the split between the two southern match partitions.
+
+
+Power
+-----
+
+VDD and VSS are M9 straps 2 um wide that run the full height of the block, each
+net every 10 um, with VDD centred at x = 9 + 10\ *k* um and VSS at
+x = 5 + 10\ *k* um (36 VDD and 37 VSS straps). The abstract also shows the
+ends of the block's rails and straps on M1, M2, M6 and M8 at its edge, but the
+chip connects to the block only through flip-chip bumps on the M9 straps. The
+block has one supply domain and no power switches.
+
+M7, M8 and M9 carry the block's own grid over its whole area, and the chip
+must leave M8 and M9 to it. M7 reaches down to the partitions' M6 supply pins.
+The grid below is set in ``flow/manas_acl/setup.tcl`` and built by
+``flow/manas_acl/floorplan.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 42
+
+   * - Layer
+     - Strap width
+     - Pitch of each net
+     - Direction
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - vertical
+   * - M8
+     - 2 um
+     - 20 um
+     - horizontal
+   * - M9
+     - 2 um
+     - 10 um
+     - vertical, the supply pins
+
+Each supply has a bump on a square grid of 40 um pitch, and the two grids are
+offset by half a pitch in both directions. A pad is 16 um wide and feeds the
+straps of its net whose centres lie under it. Bumps stand wherever a whole pad
+fits inside the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Net
+     - Bump centres (um)
+     - Bumps
+     - Straps per bump
+   * - VDD
+     - x = 10 + 40\ *i*, y = 10 + 40\ *j*
+     - 126 (9 x 14)
+     - 1
+   * - VSS
+     - x = 30 + 40\ *i*, y = 30 + 40\ *j*
+     - 117 (9 x 13)
+     - 2
+
+The block was signed off with the bump list ``signoff/manas_acl.bumps.toml``,
+written from the routed top by ``flow/manas_acl/bumps.tcl``. It gives each bump
+as source points every 2 um along the straps under its pad. The chip's bumps
+over the block must match that list, or the drop figures below no longer
+hold.
+
+Static drop is limited to 2% per rail from the bumps to the cells, of which
+1.5% is the top's and 0.5% each partition's. The shares are derived in the plan
+(Power). The drop in the package and the bumps lies outside that limit. At
+0.7 V the top's share is 10.5 mV.
+
+.. list-table:: Static drop
+   :header-rows: 1
+   :widths: 34 16 14 14 22
+
+   * - Path
+     - Limit
+     - VSS
+     - VDD
+     - Run
+   * - bumps to the pins of ``u_counter``
+     - 10.5 mV
+     - 4.0 mV
+     - 5.4 mV
+     - ``runs/manas_acl-ir.rst``
+   * - bumps to the pins of the worst match partition
+     - 10.5 mV
+     - 1.7 mV
+     - 2.5 mV
+     - ``runs/manas_acl-ir.rst``
+   * - bumps to the top's cells
+     - 10.5 mV
+     - 5.9 mV
+     - 6.8 mV
+     - ``runs/manas_acl-ir.rst``
+   * - inside ``acl_match``
+     - 0.5%
+     - 0.245%
+     - \-
+     - ``runs/acl_match-signoff.rst``
+   * - inside ``acl_counter``
+     - 0.5%
+     - 0.458%
+     - 0.411%
+     - ``runs/acl_counter-signoff.rst``
+
+The top's figures are an estimate on the routed top in which each partition
+draws the power of its own sign-off run on the workload, 65.8 mW a match
+partition and 129.9 mW the counter, and the top's cells the remaining 7.2 mW
+(``runs/manas_acl-ir.rst``). The block therefore draws about 400 mW at
+1.0 GHz. The counter has the highest density, 129.9 mW over its outline of
+220.482 x 110.430 um in the middle of the block. The match partition's record
+gives one drop figure for both rails. The sign-off figures of the final layout
+are in ``runs/release.rst``.
+
+
+Clocks
+------
+
+``clk`` has a period of 1.0 ns and ``ring_clk`` of 4.0 ns, and they are
+asynchronous to each other. In ``shift`` both run at 10 ns. The ring node is
+the only logic on ``ring_clk``, and every crossing between the two clocks is
+synchronized inside the block.
+
+The timing views carry the insertion delay of each clock as the
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of its pin, as a
+function of the clock's transition at the pin. The port arcs of the views count
+from the clock pin with the insertion included, so a chip timing run with the
+views needs no other figure. The table gives the range of each arc over
+transitions from 0 to about 300 ps, rise and fall, in the views of the
+hand-off.
+
+.. list-table:: Insertion delay (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - View
+     - ``clk``, latest
+     - ``clk``, earliest
+     - ``ring_clk``, latest
+   * - ``manas_acl_slow.lib``
+     - 500 to 592
+     - 348 to 428
+     - 176 to 239
+   * - ``manas_acl_typical.lib``
+     - 384 to 455
+     - 272 to 337
+     - 134 to 188
+   * - ``manas_acl_fast.lib``
+     - 317 to 374
+     - 227 to 275
+     - 109 to 152
+
+Flat timing of the whole hierarchy checks that the latest insertion of ``clk``
+stays within 595 ps at the slow corner. The figure of the final layout is in
+``runs/release.rst``.
+
+The block was closed with a clock uncertainty of 30 ps for setup and 8 ps for
+hold on both clocks in both modes (``constraints/manas_acl.func.sdc`` and
+``constraints/manas_acl.shift.sdc``). The uncertainty is taken from the block's
+side of each port path, so the time outside given under Port budgets is free
+of it. The jitter and skew of the chip's clocks between a neighbour and the
+block must come out of that time.
+
+
+Port budgets
+------------
+
+Each pin is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load, clocks
+included, and the chip must drive and load it no worse. A port's budget is the
+time the chip may use outside the block in one cycle, counted from the mean
+clock arrival of all registers in the block, those of the partitions included.
+For an input, the neighbour's data must reach the pin no later than the budget
+after that mean arrival. For an output, the block's data is valid at the pin by
+the period less the budget, and the neighbour has the budget to carry it to its
+register, setup included.
+
+.. list-table:: Budgets in ``func``
+   :header-rows: 1
+   :widths: 32 8 12 10 38
+
+   * - Ports
+     - Dir
+     - Clock
+     - Outside
+     - Meaning for the neighbour
+   * - ``hdr_valid``, ``hdr_data``, ``hdr_len``
+     - in
+     - ``clk``
+     - 650 ps
+     - The parser's register launches the header, and its clock to output
+       and the wire to the west pins take at most 650 ps.
+   * - ``hdr_ready``
+     - out
+     - ``clk``
+     - 650 ps
+     - ``hdr_ready`` is valid at the pin by 350 ps after the mean arrival,
+       and the parser has 650 ps for the wire, its logic and its setup.
+   * - ``act_*``
+     - out
+     - ``clk``
+     - 450 ps
+     - The result is valid at the pin by 550 ps after the mean arrival, and
+       the action receiver has 450 ps for the wire and its setup.
+   * - ``tick``
+     - in
+     - ``clk``
+     - 500 ps
+     - The tick source's clock to output and wire take at most 500 ps.
+   * - ``ring_in_*``
+     - in
+     - ``ring_clk``
+     - 1.8 ns
+     - The ring register ahead of the instance has 1.8 ns for its clock to
+       output and the wire.
+   * - ``ring_out_*``
+     - out
+     - ``ring_clk``
+     - 1.8 ns
+     - The flit is valid at the pin by 2.2 ns after the mean arrival, and
+       the ring register behind the instance has 1.8 ns for the wire and its
+       setup.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     -
+     - 40%
+     - 400 ps on ``clk`` and 1.6 ns for chains [11:10] on ``ring_clk``.
+       ``scan_en`` has no arc in ``func``, which holds it at 0.
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - async
+     -
+     - No budget outside. Inside, each is bounded at 1.0 ns to its
+       synchronizer.
+
+The minimum delay of all ports is 0. An input must therefore not change
+before the block's mean clock arrival, and an output can change right at it,
+so the wire between the block and a neighbour must cover the neighbour's hold
+time and the clock skew between them. In ``shift`` each port has 40% of the
+10 ns period outside, 4 ns.
+
+
+Register ring
+-------------
+
+The ring outputs are valid up to 2.2 ns after ``ring_clk`` and the ring inputs
+must arrive within 1.8 ns, so two instances cannot be joined directly. The chip
+puts a register of its own on ``ring_clk`` between the ``ring_out`` of one
+instance and the ``ring_in`` of the next, 18 bits wide for ``valid``, ``sof``
+and the 16 data bits. The ring master at the ends of the chain addresses the
+node of the *k*-th instance with a hop count of *k*, counting from 0 at the
+first. The 4-bit hop field covers the eight instances. A flit passes each node
+in 1 to 7 ``ring_clk`` cycles (interface specification, Register ring) and each
+chip register in one.
+
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins, and
+each reaches only its own synchronizer inside the block. Either edge may come
+at any time, and each pin must be held low for at least two periods of its
+clock. Both resets must be applied after power-up, since a control output is
+known only from the end of the first reset of its domain.
+
+The two domains need no order between them. Traffic can start once the core
+reset has ended and ``hdr_ready`` has risen, even while the ring domain is still
+held in reset. Configuration over the ring waits until both domains are out of
+reset and the ring domain has acknowledged the core reset, because the block
+passes every core reset to the ring domain as an event and takes no request
+until it is acknowledged.
+
+Either reset may also be given alone. A core reset alone leaves the ring
+running, and the request that the node holds is answered with status 1. After it
+the block keeps ``hdr_ready`` low for its 128-cycle reset walk, which clears the
+counters. The field SRAMs and action SRAMs keep their contents, but all rules
+are disabled until software enables them again. A ring reset alone leaves the
+traffic running and drops the frames inside the node. The port behaviour over
+each reset is given in the interface specification (Resets).
+
+
+Scan
+----
+
+Scan is full, with 124 chains on ``scan_in`` and ``scan_out`` [123:0]. Each
+chain is clocked by one clock and stays within one level. ``scan_en`` is held
+at 1 to shift and at 0 in functional mode, and it is also the test enable of
+every clock gate. In ``shift`` both clocks run at 10 ns (100 MHz). Chains 10 and
+11 shift on ``ring_clk`` and all others on ``clk``. The lengths below are
+counted along the chains in the hand-off netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Bits
+     - Chains
+     - Clock
+     - Flops a chain
+   * - [9:0]
+     - top
+     - ``clk``
+     - 146 to 147
+   * - [11:10]
+     - top, ring node
+     - ``ring_clk``
+     - 121 to 122
+   * - [12\ *s*\ +23:12\ *s*\ +12]
+     - ``u_match``\ *s*, chains 0 to 11
+     - ``clk``
+     - 144 to 145
+   * - [123:60]
+     - ``u_counter``, chains 0 to 63
+     - ``clk``
+     - 220 to 221
+
+The chains hold 22,756 flops. They are stitched to at most 225 flops
+(``flow/manas_acl/setup.tcl``), below the limit of 250, which leaves room for
+ECO flops. A load or unload takes 221 shift cycles, the length of the longest
+chain. Both modes hold ``scan_en`` constant by case analysis, so no path from
+it is timed, and it must be settled at the block before the clocks of the new
+mode start. Both resets must be applied after a shift before traffic resumes.
 
 
 Views
@@ -96,124 +505,7 @@ arc, or when the checkout moved to another commit during the build.
        the checkout had changes
 
 
-Outline and layers
-------------------
+Open items
+----------
 
-The block is a rectangle of 366.660 um by 549.990 um, taller than wide, and is
-placed unrotated so that its pins face the edges listed below. It uses M1 to M7
-for signals and M7 to M9 for power, and obstructs every layer over its whole
-area. Chip wires reach only its edge pins.
-
-
-Pins and edges
---------------
-
-Each pin is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load, and the
-chip must drive and load it no worse. Delays are the time the chip may use
-outside the block, from the mean clock arrival of all registers inside it,
-those of the partitions included. The port functions
-are given in the interface specification (Top-level ports).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 14 42
-
-   * - Pins
-     - Edge
-     - Clock
-     - Delay outside the block (``func``)
-   * - ``clk``, ``rst_n``
-     - west
-     -
-     - ``rst_n`` asynchronous
-   * - ``hdr_valid``, ``hdr_data[255:0]``, ``hdr_len[13:0]``, ``hdr_ready``
-     - west
-     - ``clk``
-     - 650 ps in and out
-   * - ``act_valid``, ``act_action[31:0]``, ``act_hit[3:0]``,
-       ``act_index[31:0]``
-     - east
-     - ``clk``
-     - 450 ps out
-   * - ``tick``
-     - north
-     - ``clk``
-     - 500 ps in
-   * - ``ring_clk``, ``ring_rst_n``
-     - north
-     -
-     - ``ring_rst_n`` asynchronous
-   * - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data[15:0]``,
-       ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data[15:0]``
-     - north
-     - ``ring_clk``
-     - 1.8 ns in and out
-   * - ``scan_en``
-     - south
-     -
-     - 40% of the clock period
-   * - ``scan_in`` and ``scan_out`` [5:0], [23:12], [47:36]
-     - west
-     -
-     - 40% of the clock period
-   * - ``scan_in`` and ``scan_out`` [11:6], [35:24], [123:48]
-     - east
-     -
-     - 40% of the clock period
-
-In ``shift`` every port has 40% of the 10 ns period outside. The ring outputs
-are valid up to 2.2 ns after ``ring_clk`` and the ring inputs are budgeted to
-arrive within 1.8 ns, so two instances cannot be joined directly. The chip puts
-a register of its own on ``ring_clk`` between the ``ring_out`` of one instance
-and the ``ring_in`` of the next. The ring master at the ends of the chain
-addresses the node of the *k*-th instance with a hop count of *k*, counting from
-0 at the first.
-
-
-Clocks
-------
-
-``clk`` has a period of 1.0 ns and ``ring_clk`` of 4.0 ns, and they are
-asynchronous to each other. In ``shift`` both run at 10 ns. The block's
-insertion delay from the clock pin to its registers is at most 595 ps at the
-slow corner, and its Liberty view gives the figure at each corner for balancing
-the chip's tree. The ring node is the only logic on ``ring_clk``, and every
-crossing between the two clocks is synchronized inside the block.
-
-
-Resets
-------
-
-``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins, and
-each reaches only its own synchronizer inside the block. Either edge may come at
-any time, and each pin must meet the minimum low time of the interface
-specification (Resets).
-Either reset may be given alone. A core reset alone leaves the ring running, and
-a ring reset alone leaves the traffic running. After a core reset the block
-keeps ``hdr_ready`` low for its 128-cycle reset walk. The field SRAMs and action
-SRAMs keep their contents, but every rule is disabled until software enables it
-again.
-
-
-Scan
-----
-
-Scan is full, with 124 chains of at most 225 flops. Chains [11:0] belong to the
-top, with [9:0] on ``clk`` and [11:10] on ``ring_clk``, then twelve chains per
-match partition in stage order from bit 12, and the counter's 64 chains in
-[123:60]. Each chain is clocked by one clock and shifts at 100 MHz. ``scan_en``
-is held at 1 to shift and at 0 in functional mode, and it is also the test
-enable of every clock gate. Both resets must be applied after a shift before
-traffic resumes.
-
-
-Power
------
-
-VDD and VSS enter from flip-chip bumps on M9, each on a 40 um grid over the
-whole block. The block's grid is designed for a static IR drop of at most 2% per
-rail from the bumps to the cells, of which 1.5% is the top's and 0.5% each
-partition's. The drop in the package and bumps is outside that budget. The
-block draws about 175 mW at 1.0 GHz on the workload (estimate), of which the
-counter partition's region has the highest density, about 1.7 W/mm\ :sup:`2`.
-The block has one supply domain and no power switches.
+(filled from the release run)

@@ -4,9 +4,8 @@ Plan
 Manas-ACL is the stateful ingress ACL of one 800 Gb/s switch pipeline, built in
 ASAP7 for 1.0 GHz. It classifies one 256-bit lookup header a cycle against four
 ACL stages, merges the four results into one 32-bit action, and keeps a packet
-count, a byte count and a burst state for every rule. What is seen at the
-ports and registers is specified in the interface specification, and this plan
-gives the structure, floorplan and clocking behind it.
+count, a byte count and a burst state for every rule. Its ports and registers
+are specified in the interface specification.
 
 
 Levels and names
@@ -38,18 +37,18 @@ Levels and names
      - ``acl_counter``
      - ``u_counter``
      - sixteen ``fakeregfile_128x64``
-     - 32,000, corrected for the queues (DR-9)
+     - 32,000, corrected for the queues
      - 44,783
 
-The specification estimates about 117,000 placed cells for the whole design.
-The first synthesis at ``RULES`` = 256 (``runs/synth-first.rst``) gave the
-planned sizes in the last column, 80,131 cells in all, and layout adds the
-clock trees, scan, hold and repair buffers, about 102,000 placed cells in all.
-The match partition is far below the first estimate because its AND tree maps
-to wide AND and AO cells, about three cells for each rule and field pair. The
-counter is above it because of the 48-entry conflict queues with five write
-ports a bank. ``RULES`` is already at its upper bound, and no logic is added to
-reach the estimate.
+The first estimates add up to about 117,000 placed cells, with the counter at
+23,000 before its correction for the queues. The first synthesis at
+``RULES`` = 256 (``runs/synth-first.rst``) gave the planned sizes in the last
+column, 80,131 cells in all, and layout adds the clock trees, scan, hold and
+repair buffers, about 102,000 placed cells in all. The match partition is far
+below the first estimate because its AND tree maps to wide AND and AO cells,
+about three cells for each rule and field pair. The counter is above it because
+of the 48-entry conflict queues with five write ports a bank. ``RULES`` is
+already at its upper bound, and no logic is added to reach the estimate.
 
 Every size comes from the package ``acl_pkg``, and the partitions are
 instantiated with no parameter override. ``RULES`` is 256 and may be set from 160
@@ -219,9 +218,9 @@ straight to issue.
      - that header's ``res_*``, feedthrough or delay, merge and ``act_*``
 
 The crossing latency is 11 cycles against the limit of 12. The testbench
-measures 11 cycles for back-to-back hits on the crossing rule. No top-level register
-stands between the partitions on this path, because the update and flip pins of
-every match partition face the counter across one channel.
+measures 11 cycles for back-to-back hits on the crossing rule. No top-level
+register stands between the partitions on this path, because the update and flip
+pins of every match partition face the counter across one channel.
 
 The read-modify-write loop of a bank runs from the result register through the
 forwarding select and the 36-bit adder back to the result register in one
@@ -261,14 +260,13 @@ lies in bank (*r*\ [2:0] + 2\ *s*) mod 8. On random hits each update lands in
 any bank with probability 1/8, so a bank receives 0.5 entries a cycle and
 drains one. Computed from that arrival law, a bank queue holds 8 or more entries
 in about 2.3e-6 of cycles, and one of the eight banks in about 1.8e-5. The
-adding of 2\ *s* spreads one rule index hit in all four stages over four banks
-(DR-4).
+adding of 2\ *s* spreads one rule index hit in all four stages over four banks.
 
 The counter raises ``upd_stall`` when a queue holds 8 entries (``STALL_LEVEL``).
 A stall on random hits costs fewer than about 15 issue slots, because the
 headers still arriving add half an entry a cycle to a bank that drains one, so
-stalls take about 0.03% of the cycles, and the design keeps 0.999 headers and 3.996 updates a cycle. The
-workload run measures both figures.
+stalls take about 0.03% of the cycles, and the design keeps 0.999 headers and
+3.996 updates a cycle. The workload run measures both figures.
 
 The queue depth follows from the stall loop. In the cycle in which a queue first
 holds 8 entries it holds at most 10, since it held at most 7 before and gains
@@ -316,10 +314,10 @@ The window length is a number of ticks in the hub, passed to the counter on
 ``cfg_window``. Each bank keeps one touched flag per entry, 1,024 flops in all,
 and a close clears all of them in one cycle. An operation on an untouched entry
 takes its window bytes and flip_sent bit as 0. No idle time can then alias an
-old window (DR-3), and no kind of operation can carry old burst state into a
-new one (SR-2). At the close edge the clear of the flags wins over the flag that an
-operation computed in the close cycle would set, so that operation's bytes stay
-in the old window.
+old window, and no kind of operation can carry old burst state into a new one.
+At the close edge the clear of the flags wins over the flag that an operation
+computed in the close cycle would set, so that operation's bytes stay in the old
+window.
 
 The counter and every match partition hold an epoch bit, 0 after reset, which
 each close toggles. A flip carries the counter's epoch, and a match partition
@@ -338,26 +336,26 @@ room. On random hits a stage sees about one operation a cycle, which keeps about
 
 A rule clear sends its clear message through the same queue behind the flips
 already there, and its response waits until that message has left, so the
-install sequence sets the enable bit only after the stage has cleared the flag
-(DR-1). The clear writes an all-ones threshold, and the install sequence writes
-the real threshold before the enable (SR-1).
+install sequence sets the enable bit only after the stage has cleared the flag.
+The clear writes an all-ones threshold, and the install sequence writes the real
+threshold before the enable.
 
 
 Configuration path
 ------------------
 
-The node forwards through a bypass FIFO of 6 flits,
-the longest frame, and starts its own response only between frames with the
-FIFO empty, so forwarding takes 1 to 7 ``ring_clk`` cycles and no frame is cut
-(DR-2). The hub crosses each request from the node with a tagged request and
-acknowledge handshake, and the data stays stable until it is acknowledged. The
-hub drops a response owed to a node that has been reset (DR-7).
+The node forwards through a bypass FIFO of 6 flits, the longest frame, and
+starts its own response only between frames with the FIFO empty, so forwarding
+takes 1 to 7 ``ring_clk`` cycles and no frame is cut. The hub crosses each
+request from the node with a tagged request and acknowledge handshake, and the
+data stays stable until it is acknowledged. The hub drops a response owed to a
+node that has been reset.
 
 Each partition port is nibble-serial, with 5 wires each way, instead of the 154
 wires of a parallel request and response. A request takes 21 cycles and a
 response 17. A write request spends 6 flits, 24 ns, on the ring, which is longer
 than the 21 ns of its nibbles, so the serial port never limits configuration
-throughput. The narrow ports free the gaps beside the counter (SR-4).
+throughput. The narrow ports free the gaps beside the counter.
 
 
 Clocks
@@ -404,7 +402,7 @@ partitions' own insertion delays taken from their timing views.
 
 Every SRAM is clocked ahead of the registers around it. The lead must make hold
 at the SRAM inputs pass at the fast corner with 10 ps to spare, without a delay
-buffer per pin (DR-13). The SRAM hold of 50 ps with the 10% derate of a
+buffer per pin. The SRAM hold of 50 ps with the 10% derate of a
 typical-only view is 55 ps, the hold uncertainty adds 8 ps and the spare 10 ps,
 which makes 73 ps. The launching register's clock to output and its short wire
 give about 28 ps at the fast corner (estimate), so the lead must be at least
@@ -417,12 +415,12 @@ In layout each SRAM clock pin is taken off the register tree before the tree is
 built and given its own buffer, hung where the lead leaves 10 ps of hold at the
 fast corner. The launch paths came out at about 55 ps, not 28 ps, so in the
 match partition the SRAMs hang on level 2 of the four-level tree, a lead of 20
-to 57 ps at the slow corner. The counter's register files stand at the east and
-west ends, far from the clock pin, so the counter's clock pin sits near the
-middle of its north edge and each end has its own buffered branch from the
-port, with one SLVT leaf buffer per register file. Its lead is 97 to 105 ps at
-the slow corner and 52 to 58 ps at the fast one, and the register insertion is
-253 ps (``runs/partitions-route.rst``).
+to 57 ps at the slow corner (``runs/partitions-route.rst``). The counter's
+register files stand at the east and west ends, far from the clock pin, so the
+counter's clock pin sits near the middle of its north edge and each end has its
+own buffered branch from the port, with one SLVT leaf buffer per register file.
+Its lead is 97 to 105 ps at the slow corner and 52 to 58 ps at the fast one, and
+the register insertion is 253 ps (``runs/partitions-fixes.rst``).
 
 Clock gates, always through ``clock_gate`` with ``scan_en`` as test enable,
 serve the staging and configuration registers, the rule-enable and burst-flag
@@ -440,17 +438,17 @@ partition's reset leaves from a register beside its pin. The port behaviour over
 each reset interval is given in the interface specification (Resets).
 
 After a core reset, every bank walks its 128 entries in 128 cycles. The walk
-writes a counter word of 0 and a burst word with an all-ones threshold (DR-8).
+writes a counter word of 0 and a burst word with an all-ones threshold.
 ``upd_stall`` stays high during it, which keeps ``hdr_ready`` low, and
-configuration requests to the counter wait for its end (SR-5). A core reset
+configuration requests to the counter wait for its end. A core reset
 raises an event toward the ring domain that stays raised until that domain
 acknowledges it, so a pulse shorter than a ``ring_clk`` period is still seen
-there (SR-3). The event is raised only while the acknowledge of the last one is
+there. The event is raised only while the acknowledge of the last one is
 low, and a core reset that comes before then is kept pending and raised once it
-is low, so that a stale acknowledge never clears a new event (AR-2). The ring
+is low, so that a stale acknowledge never clears a new event. The ring
 domain withdraws the node's request when it takes the event, one cycle before it
 acknowledges, so that the hub never makes an access that was answered with
-status 1 (AR-3).
+status 1.
 
 Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and times
 both clocks at 10 ns.
@@ -464,7 +462,8 @@ flops under the limit of 250. A chain has one clock domain and stays within one
 level. Each partition's chains end at its own ``scan_in`` and ``scan_out``
 ports, which the top connects to its own (interface specification, Scan). Flops
 are swapped to scan flops after the floorplan and stitched by location after a
-first global placement.
+first global placement. The chain lengths as laid out are given in the
+integration notes (Scan).
 
 .. list-table:: Chains (flop counts are estimates before synthesis)
    :header-rows: 1
@@ -545,11 +544,11 @@ cells at about 0.12 um\ :sup:`2`.
 
 The top is a portrait rectangle. Its rows are the north pair ``u_match0`` (west)
 and ``u_match1`` (east), a middle band, and the south pair ``u_match2`` (west)
-and ``u_match3`` (east). Every channel is 11.88 um wide, below the
-limit of 12 um and a whole number of rows and of sites. The top's width is two match widths and one channel, 364.7 um.
-The band is the counter's height and two channels, 122.4 um, so the height is
-545.8 um, 1.497 times the width. The outlines are recomputed from the first
-placed cell area and fixed at RTL freeze.
+and ``u_match3`` (east). Every channel is 11.88 um wide, below the limit of
+12 um and a whole number of rows and of sites. The top's width is two match
+widths and one channel, 364.7 um. The band is the counter's height and two
+channels, 122.4 um, so the height is 545.8 um, 1.497 times the width. The
+outlines are recomputed from the first placed cell area and fixed at RTL freeze.
 
 The south pair is placed R0 with the pin edge on its north side, and the north
 pair is placed MX so that its pin edge also faces the band. One abstract serves
@@ -568,11 +567,10 @@ data wire runs through rows where it can be repeated.
 The gaps above and below the counter are the only east-west routes past it,
 because the partitions own M1 to M6 and M7 runs vertically. A gap of 11.88 um
 has 247 M4 tracks and 185 M6 tracks, 432 in all, and is budgeted at 65% of them,
-280 tracks (DR-10). The header to ``u_match1`` or ``u_match3`` crosses a gap
+280 tracks. The header to ``u_match1`` or ``u_match3`` crosses a gap
 from the counter's west end to that partition's header pins. The results of
 ``u_match0`` and ``u_match2`` drop into the counter's feedthrough register, and
-those of the east pair leave at the east end, so no result crosses a gap
-(SR-4).
+those of the east pair leave at the east end, so no result crosses a gap.
 
 .. list-table:: Busiest cross-sections of the gaps
    :header-rows: 1
@@ -612,9 +610,9 @@ those of the east pair leave at the east end, so no result crosses a gap
      - 269 (62.3%)
 
 The west partition's configuration pins stand east of the counter's length pins,
-so the two never share a cross-section. East of the header pins a gap carries only the
-configuration ports of the west partition and the counter, ``cfg_window`` and
-``tick``, about 40 wires.
+so the two never share a cross-section. East of the header pins a gap carries
+only the configuration ports of the west partition and the counter,
+``cfg_window`` and ``tick``, about 40 wires.
 
 Inside a match partition the logic strip runs along the pin edge and holds the
 header register, key extract, config node, priority encoder and result
@@ -638,10 +636,11 @@ queues stand by the flip pins of their stage.
 RTL freeze and outlines
 -----------------------
 
-The RTL is frozen at commit ``31ffee7``, the last commit that changed ``rtl/``
-or ``models/``. From then on an RTL change needs a reason from a report, a
-review or a failing test. The outlines below were fixed from the placed cell
-area of that RTL and are the ones that every later run uses.
+The RTL is frozen at commit ``31ffee7``, and from then on an RTL change needs
+a written reason. One change followed, in the top's ring crossing (commit
+``bc2463f``), and the layout pass of ``runs/closure.rst`` took it up. The
+outlines below were fixed from the placed cell area of the frozen RTL and are
+the ones that every later run uses.
 
 .. list-table:: Fixed outlines
    :header-rows: 1
@@ -668,11 +667,11 @@ area of that RTL and are the ones that every later run uses.
      - 1.50 : 1
      - channels 11.880 to 11.988 um (limit 12)
 
-The match partition is smaller than the plan's 176.4 x 211.7 um because its
-cell area came out at about 1,600 um\ :sup:`2` instead of 3,150. The
-counter is larger than the plan's 197.1 x 98.6 um because its queues and
-read-modify-write logic came out at about 9,000 um\ :sup:`2` instead of 6,000
-(DR-9). The top follows from the partitions and the channels.
+The match partition is smaller than the plan's 176.4 x 211.7 um because its cell
+area came out at about 1,600 um\ :sup:`2` instead of 3,150. The counter is
+larger than the plan's 197.1 x 98.6 um because its queues and read-modify-write
+logic came out at about 9,000 um\ :sup:`2` instead of 6,000. The top follows
+from the partitions and the channels.
 
 
 Power
@@ -683,7 +682,7 @@ straps reach the SRAMs' M4 supply pins, and the supply pins of a partition are
 on M6. The top routes signals up to M7 and carries power on M7, M8 and M9,
 reaching the partitions' M6 pins through M7. Power enters from flip-chip bumps
 on M9, VDD and VSS each on a 40 um grid, and the top's sign-off configuration
-lists each bump as several source points across its pad (DR-12).
+lists each bump as several source points across its pad.
 
 .. list-table:: Power estimate at 1.0 GHz
    :header-rows: 1
@@ -708,8 +707,10 @@ between the levels. The top carries the current of the whole die from the bumps
 through M9, M8 and M7, while inside a partition the current travels only from
 the nearest M7 crossing down to the cells. The top therefore gets 1.5% and each
 partition 0.5%. The counter draws about twice the current density of a match
-partition, so the M8 and M9 straps over it are widened until its region meets
-the top's share.
+partition, and its region sets the top's grid. M8 and M9 are 2 um wide over
+the whole top, the kit's widest, with M9 every 10 um and M8 every 20 um
+(``runs/manas_acl-ir.rst``). The measured power and drop are given in the
+integration notes (Power).
 
 
 Constraints
@@ -725,19 +726,15 @@ synchronizers are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
 with ``set_false_path -hold``, because their data is held until acknowledged and
 only its skew matters. No clock groups and no other false paths are used.
 
-The top's port delays are those of the requirements. The outside takes 650 ps of
+The top's port delays stand in its locked limits. The outside takes 650 ps of
 the cycle at the parser ports in both directions, 450 ps at the results, 500 ps
 at the tick and 1.8 ns of the ring's 4.0 ns, so the parser leaves 35% of the
-cycle inside. Scan ports get 40% of the
-clock period in each mode, and in ``shift`` every other port of every level
-does too.
+cycle inside. Scan ports get 40% of the clock period in each mode, and in
+``shift`` every other port of every level does too.
 
-Partition budgets start from the top floorplan and are derived in the port
-budgets document. The ``hdr_*`` input budget of ``acl_match`` is set by the
-farthest placement, ``u_match1`` or ``u_match3``, so that the one match SDC
-serves all four instances unchanged. The budgets are revised once from the first
-flat run with extracted parasitics across both levels, and the budgets before
-and after are kept with the constraints.
+The partitions' budgets are derived from the top floorplan in Port budgets,
+which also keeps their revision after the first flat run with extracted
+parasitics across both levels.
 
 The targets that the sign-off command does not measure are held by the
 project's own scripts: utilization and outline aspect, channel width, SLVT share
