@@ -447,7 +447,7 @@ module manas_acl_tb;
   bit tag_busy [256];
   bit tag_done [256];
   bit tag_abandoned [256];
-  // a tag answered across a core reset rests a while, so that a second response with it shows
+  // tags answered across a core reset rest a while, to expose a second response
   localparam int TAG_REST = 5000;
   longint tag_answered [256];
   bit [1:0] tag_status [256];
@@ -1752,7 +1752,7 @@ module manas_acl_tb;
       for (int f = 0; f < 4; f++) fixed_slot[rules.offset[s][f] / 2] = 1;
     for (int s = 0; s < STAGES; s++) begin
       int free [$];
-      // a rejected value only where no field 0 to 3 of any stage shares the slot, so that every rule stays hittable
+      // rejects only on slots that no field 0 to 3 uses, to keep every rule hittable
       for (int f = 4; f < FIELDS; f++) begin
         int slot;
         slot = rules.offset[s][f] / 2;
@@ -1798,8 +1798,8 @@ module manas_acl_tb;
     if (skipped > headers / 10) fail($sformatf("%0d rule fields with no near-miss header", skipped));
     drain();
 
-    // Crossings in all four stages at once, so that every bank sends flips of every stage together. Once
-    // the queues are empty every crossed rule must burst, each stage alone so that its action is the merged one.
+    // Crossings in all four stages at once make every bank send flips of every stage together. Once the
+    // queues are empty every crossed rule must burst, hit in its stage alone to give the merged action.
     for (int s = 0; s < STAGES; s++) begin
       flag_rules[FLAG_EVERY][s] = dense[s];
       foreach (dense[s][i]) set_threshold(s, dense[s][i], 900);
@@ -2084,8 +2084,8 @@ module manas_acl_tb;
     dut_busy = 0;
   endtask
 
-  // The answer to a request sent across core resets. Its tag rests afterwards, so that a second response
-  // with it shows. A node that never answers is freed with a ring reset, so that the sweep goes on.
+  // The answer to a request sent across core resets. A node that never answers is freed with a ring
+  // reset, and the sweep goes on.
   task automatic raced_answer(int tag, bit write, bit [15:0] address, output bit [1:0] status);
     bit got;
     string access;
