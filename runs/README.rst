@@ -230,6 +230,33 @@ extraction.
      - 1
      - 0
      - 163,690
+   * - ``release``
+     - match
+     - sign-off
+     - +66.8
+     - 0
+     - +9.1
+     - 783
+     - 0
+     - 17,916
+   * - ``release``
+     - counter
+     - sign-off
+     - +3.9
+     - 0
+     - +8.5
+     - 57
+     - 0
+     - 13,622
+   * - ``release``
+     - top
+     - sign-off
+     - +21.8
+     - 0
+     - +5.3
+     - 1
+     - 0
+     - 163,690
    * - ``ci-clean-clone``
      - all
      - source checks
@@ -241,8 +268,8 @@ extraction.
      - \-
 
 The top's area includes its partitions' outlines. Flat timing across the
-hierarchy is recorded in ``manas_acl-eco`` and, for the present layouts, in
-``closure``. The flow's own hold figure of the top at the fast corner is taken
+hierarchy is recorded in ``manas_acl-eco``, ``closure`` and, for the release
+layouts, ``release``. The flow's own hold figure of the top at the fast corner is taken
 with both corners loaded; sign-off reads each corner alone. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of each level, written by ``signoff run
 --record``.

@@ -17,31 +17,31 @@ acl_counter,wire_length_um,448121
 acl_match,bench_cycles,64681
 acl_match,bench_packets_per_cycle,1
 acl_match,bench_updates_per_cycle,4
-acl_match,cell_area_um2,1509.77
+acl_match,cell_area_um2,1546.31
 acl_match,core_area_um2,33696
 acl_match,die_area_um2,34497
 acl_match,excepted_endpoints,0
 acl_match,exceptions,2
-acl_match,hold_slack_ns,0.011134
+acl_match,hold_slack_ns,0.009138
 acl_match,period_ns,1
-acl_match,power_mw,65.8289
-acl_match,setup_slack_ns,0.058837
+acl_match,power_mw,65.8939
+acl_match,setup_slack_ns,0.066755
 acl_match,synth_cells,7579
 acl_match,timed_endpoints,12620
-acl_match,wire_length_um,346483
+acl_match,wire_length_um,346175
 manas_acl,bench_cycles,64681
 manas_acl,bench_packets_per_cycle,1
 manas_acl,bench_updates_per_cycle,4
-manas_acl,cell_area_um2,1314.07
+manas_acl,cell_area_um2,1254.48
 manas_acl,core_area_um2,201659
 manas_acl,die_area_um2,201659
 manas_acl,excepted_endpoints,892
 manas_acl,exceptions,14
-manas_acl,hold_slack_ns,0.009343
+manas_acl,hold_slack_ns,0.005262
 manas_acl,max_delays_ns,1
 manas_acl,period_ns,1
-manas_acl,power_mw,270.475
-manas_acl,setup_slack_ns,0.020876
+manas_acl,power_mw,400.516
+manas_acl,setup_slack_ns,0.021805
 manas_acl,synth_cells,5274
-manas_acl,timed_endpoints,9990
-manas_acl,wire_length_um,244844
+manas_acl,timed_endpoints,10002
+manas_acl,wire_length_um,241716
