@@ -158,10 +158,18 @@ balance now sets each partition's mean register arrival at the top's
 (``runs/closure.rst``), and the counter's latest flops come about 45 ps after
 its own mean, so this flop stands 1.7 ps past the limit. The hand-off's flat
 run on the same layout, with the router's own extraction, read 591.3 ps. The
-miss stands in ``signoff/pending`` as ``flat_insertion``. The fix is on the
-routed top, clocking the counter's pin earlier by a stage of its branch. Paths
-that end in the counter have 89.5 ps of setup slack in flat timing, so they can
-lose that much, but every path that the move touches must be timed again.
+miss stands in ``signoff/pending`` as ``flat_insertion``.
+
+The fix belongs in the top's routed ECO stage. The counter's pin is reached
+through four ``BUFx4f`` delay cells behind ``clk_tap_north_west``. Swapping the
+one at the pin for another master in a timing session of the routed top (with
+its own extraction, slow corner) moved the arrival at ``u_counter/clk`` from
+327.8 ps to 323.3 ps with ``BUFx6f`` and to 322.4 ps with ``BUFx12f``, and
+taking one delay cell out moves it about 30 ps. A swap alone would leave about
+3 ps of margin. Taking a cell out unbalances the counter against the other
+branches by a stage, and the hold of the paths that leave the counter would
+then have to be timed again; paths that end in the counter have 89.5 ps of
+setup slack in flat timing. Neither was done in this run.
 
 Mutants
 -------
