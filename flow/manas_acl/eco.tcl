@@ -19,6 +19,51 @@ report_corner_timing {slow}
 set block [ord::get_db_block]
 global_route -start_incremental
 
+# Flat clock insertion: a partition's latest register is clocked at its pin's arrival plus its own
+# insertion from its view, with the constraints' late derate. The view's arc leaves out the branches
+# behind clock gates, which flat timing counts: on the release layout it gave the counter 573.1 ps
+# where flat timing read 596.7, so the margin is 30 ps. Where the estimate passes the limit less the
+# margin, the delay cell at the pin takes a stronger master, which clocks the pin a few picoseconds
+# earlier and leaves the balance of the levels within half a stage.
+set insertion_limit 595.0
+set insertion_derate 1.05
+set insertion_margin 30.0
+set pin_fast_buffers {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set touched {}
+set resized {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/clk]
+  set view [partition_view [$master getName] lib slow]
+  set latest [expr {[clock_arrival $pin slow] + $insertion_derate * [partition_insertion $view [get_property $pin slew_max]]}]
+  puts [format "eco: %s latest register %.1f ps" [$inst getName] $latest]
+  if {$latest <= $insertion_limit - $insertion_margin} {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm clk] getNet]]
+  if {$driver eq "" || ![string match clk_delay_* [$driver getName]]} {
+    puts "eco: [$inst getName] has no delay cell at its pin"
+    continue
+  }
+  set cell [get_cells [$driver getName]]
+  unset_dont_touch $cell
+  foreach candidate $pin_fast_buffers {
+    replace_cell $cell $candidate
+    set latest [expr {[clock_arrival $pin slow] + $insertion_derate * [partition_insertion $view [get_property $pin slew_max]]}]
+    puts [format "eco: %s with %s at its pin, latest register %.1f ps" [$inst getName] $candidate $latest]
+    if {$latest <= $insertion_limit - $insertion_margin} {
+      break
+    }
+  }
+  set_dont_touch $cell
+  lappend resized [$driver getName]
+  lappend touched [[$driver findITerm A] getNet] [[$driver findITerm Y] getNet]
+}
+set touched [lmap net $touched {$net getName}]
+
 # ports timed against clk, by name
 set clk_ports {}
 foreach port [clk_input_ports] {
@@ -45,7 +90,6 @@ proc delay_pin {path} {
 
 # delay cells on the port paths below the hold margin, one a round at each endpoint
 set added 0
-set touched {}
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set paths {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -78,10 +122,10 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 puts "eco: $added delay cells"
 
-# only the new cells move
+# only the new and the resized cells move
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]] && [$inst getName] ni $resized} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
