@@ -47,12 +47,12 @@ validate:
 	signoff lock
 
 # sign-off checks that need only sources, the three levels side by side, each in its own folder;
-# the top's mutants take longest, so the top gets the most jobs
+# jobs by the time each level's mutants took in a clean-clone run (runs/ci-clean-clone.rst)
 SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 4
-CHECK_JOBS_manas_acl ?= 7
-CHECK_JOBS_acl_match ?= 3
-CHECK_JOBS_acl_counter ?= 3
+CHECK_JOBS_manas_acl ?= 5
+CHECK_JOBS_acl_match ?= 5
+CHECK_JOBS_acl_counter ?= 4
 .PHONY: $(addprefix check-,$(LEVELS))
 check: validate
 	mkdir -p build/signoff_ci

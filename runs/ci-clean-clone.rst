@@ -36,3 +36,34 @@ partition did not read the level's setup, which names its SRAM views.
 The run took longer than the 20 minutes aimed at, because the three mutant
 checks shared the machine with a whole sign-off run. The mutant check of the top
 is the longest step.
+
+
+Second run, with the source checks side by side
+-----------------------------------------------
+
+Run: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone of commit
+``e6229b9``, on a machine that ran a whole sign-off run of the top with 8 jobs
+beside it for most of the time. It passed (exit 0) in 33 minutes 44 seconds.
+The top's source checks had 7 jobs and each partition's 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - coverage done
+     - mutants done
+   * - ``manas_acl``, 7 jobs
+     - 581 s
+     - 1,071 s
+   * - ``acl_counter``, 3 jobs
+     - 1,366 s
+     - 1,677 s
+   * - ``acl_match``, 3 jobs
+     - 1,360 s
+     - 1,955 s
+
+The match partition's mutants were now the longest step, so the jobs were
+shared out again as 5 for the top, 5 for the match partition and 4 for the
+counter. That share has not been timed, and the 20 minutes aimed at were not
+reached in either run; both ran on a loaded machine.
