@@ -509,10 +509,10 @@ Open items
 ----------
 
 The release run (``runs/release.rst``) passed sign-off at every level, and
-left these items open:
+left these items open or thin:
 
-- The latest ``clk`` arrival in flat timing is 596.7 ps with the 5% late
-  derate in ``func`` at the slow corner, 1.7 ps past the 595 ps limit, at a
-  queue flop of ``u_counter``.
+- The latest ``clk`` arrival in flat timing is 587.0 ps with the 5% late
+  derate in ``func`` at the slow corner, against 595 ps, after the ECO of
+  ``runs/manas_acl-insertion.rst``.
 - The Liberty views cover ``func`` only, and ``scan_en`` has no arc.
 - ``signoff run --release`` has not been run.

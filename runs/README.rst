@@ -257,6 +257,15 @@ extraction.
      - 1
      - 0
      - 163,690
+   * - ``manas_acl-insertion``
+     - top
+     - sign-off
+     - +21.8
+     - 0
+     - +5.4
+     - 1
+     - 0
+     - 163,690
    * - ``ci-clean-clone``
      - all
      - source checks

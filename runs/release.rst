@@ -252,11 +252,44 @@ agrees with the argument but proves nothing.
    within about four ``ring_clk`` and four ``clk`` cycles, so the hub never
    meets a busy handshake in either design.
 
+After the insertion ECO
+-----------------------
+
+Commit ``f4962ef`` adds a step to the top's routed ECO stage
+(``runs/manas_acl-insertion.rst``). In the build of this run, from a detached
+checkout of that commit, ``make manas_acl-final`` reran the top from
+``5_3_eco`` (the partitions' views were written again, the same bytes), then
+``signoff run signoff/manas_acl.toml -j 8 --record`` and ``make check-own``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - ``manas_acl`` whole run, 37 minutes
+     - ``SIGNOFF PASS manas_acl: 29 passed; not applicable: frozen, antenna,
+       rebuilt, faults, record``; setup +21.8 ps, hold +5.4 ps, drop 0.917%
+       (VDD), levels 2 of 2 (the partitions' runs above)
+   * - ``make check-own``
+     - pass, exit 0 in 763 s: scan, four-state and SLVT as above; flat timing
+       in all six contexts, top setup +20.3 ps and hold +13.0 ps (``func``,
+       slow), worst top hold +8.8 ps (``shift``, slow), counter hold +8.5 ps
+       and match hold +14.8 ps (``func``, fast), every SRAM at 10 ps or more,
+       insertion 587.0 ps (``func``, slow) and 573.2 ps (``shift``, slow)
+
+The ECO step changed the delay cells at the clock pins of ``u_counter``,
+``u_match2`` and ``u_match3``, and its port hold step placed the same one delay
+cell as before. The top's DEF and GDS from an incremental build of the same
+commit are the same bytes.
+
 What failed or went unchecked
 -----------------------------
 
 - ``make signoff`` ended with status 2: the three whole runs passed, and
-  ``make check-own`` failed on the flat clock insertion above.
+  ``make check-own`` failed on the flat clock insertion above. After the ECO
+  the top's run and the own checks were repeated as above; a single
+  ``make signoff`` of commit ``f4962ef`` from a clean checkout was not run.
 - ``signoff run --release`` was not run for any level: each whole run takes 43
   to 49 minutes, and the time left after this run was spent on its record.
 - The counter's mutant 5 is a miss (above).

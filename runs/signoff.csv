@@ -32,16 +32,16 @@ acl_match,wire_length_um,346175
 manas_acl,bench_cycles,64681
 manas_acl,bench_packets_per_cycle,1
 manas_acl,bench_updates_per_cycle,4
-manas_acl,cell_area_um2,1254.48
+manas_acl,cell_area_um2,1254.8
 manas_acl,core_area_um2,201659
 manas_acl,die_area_um2,201659
 manas_acl,excepted_endpoints,892
 manas_acl,exceptions,14
-manas_acl,hold_slack_ns,0.005262
+manas_acl,hold_slack_ns,0.005367
 manas_acl,max_delays_ns,1
 manas_acl,period_ns,1
-manas_acl,power_mw,400.516
+manas_acl,power_mw,400.525
 manas_acl,setup_slack_ns,0.021805
 manas_acl,synth_cells,5274
 manas_acl,timed_endpoints,10002
-manas_acl,wire_length_um,241716
+manas_acl,wire_length_um,241718
