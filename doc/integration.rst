@@ -425,6 +425,8 @@ another folder). The folder is built and never committed. Rebuilding it runs
 the flow first where a level's database or views are out of date. The
 partitions' abstracts and timing views are the ones the top was built on, and
 the top's own are written by the same script with the partitions' views of the
+same corner. The ``shift`` timing views of every level are written in the
+hand-off by that script, the top's with the partitions' ``shift`` views of the
 same corner. The chip needs the views of the top, and the partitions' views
 serve a hierarchical timing run.
 
@@ -448,6 +450,11 @@ below. *corner* is ``slow``, ``typical`` or ``fast`` and *mode* is ``func`` or
      - Timing view, written in a session with that corner alone from the
        ``func`` constraints without ``set_driving_cell``. ``scan_en`` has no
        arc, because ``func`` holds it by case analysis.
+   * - *level*\ ``_``\ *corner*\ ``_shift.lib``
+     - Timing view of ``shift``, written in the same way from the ``shift``
+       constraints. ``scan_en`` has no arc, because ``shift`` holds it at 1.
+       The library keeps the name of the ``func`` view of the corner, so a
+       session reads one mode at a time.
    * - *level*\ ``.v``
      - Netlist after routing, with the scan chains stitched and without fill
        and tap cells.
@@ -464,6 +471,53 @@ below. *corner* is ``slow``, ``typical`` or ``fast`` and *mode* is ``func`` or
        and of the top, and one report for each match instance
        (``u_match0.rpt`` to ``u_match3.rpt``) with the worst setup and hold
        paths that start or end in it.
+
+The ``shift`` views differ from the ``func`` views by at most 0.5 ps, in the
+latest insertion arc of ``clk``, and by no more than 0.01 ps in any other arc.
+The kit's scan flops check D and SI whatever the value of the scan enable, and
+the arcs of a view do not depend on the clock period or on the port budgets, so
+the ``func`` views time the scan ports as well. The table gives scan arcs of
+the ``shift`` views at 20 ps transition on clock and data and a 10 fF load, the
+larger of rise and fall, and for a clock to output the latest. The figures come
+from a ``make handoff`` run on the routed layouts of commit a9a147c, whose
+manifest passed.
+
+.. list-table:: Scan arcs of the ``shift`` views (ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Arc
+     - slow
+     - typical
+     - fast
+   * - ``manas_acl``, ``clk`` to ``scan_out[0]``
+     - 695.7
+     - 477.1
+     - 352.5
+   * - ``manas_acl``, ``ring_clk`` to ``scan_out[10]``
+     - 435.7
+     - 306.0
+     - 229.7
+   * - ``manas_acl``, setup of ``scan_in[0]`` to ``clk``
+     - -285.6
+     - -199.9
+     - -153.7
+   * - ``manas_acl``, hold of ``scan_in[0]`` to ``clk``
+     - 401.7
+     - 282.2
+     - 215.1
+   * - ``acl_match``, ``clk`` to ``scan_out[0]``
+     - 355.0
+     - 246.9
+     - 185.8
+   * - ``acl_match``, setup of ``scan_in[0]`` to ``clk``
+     - -63.0
+     - -49.0
+     - -42.3
+   * - ``acl_match``, hold of ``scan_in[0]`` to ``clk``
+     - 142.5
+     - 103.1
+     - 82.5
 
 A flat timing run is kept whether it passes or not, and the last line of its
 summary gives the verdict. Figures that rest on the typical-only SRAM views are
@@ -514,5 +568,5 @@ left these items open or thin:
 - The latest ``clk`` arrival in flat timing is 587.0 ps with the 5% late
   derate in ``func`` at the slow corner, against 595 ps, after the ECO of
   ``runs/manas_acl-insertion.rst``.
-- The Liberty views cover ``func`` only, and ``scan_en`` has no arc.
+- ``scan_en`` has no arc in the timing views of either mode.
 - ``signoff run --release`` has not been run.

@@ -5,8 +5,7 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_INSTANCES = u_match0 u_match1 u_match2 u_match3
 
-# The views come from the func constraints, which hold scan_en by case analysis, so the timing
-# views have no arc on it.
+# Both modes hold scan_en by case analysis, so no timing view has an arc on it.
 HANDOFF_UNTIMED = scan_en
 
 # extraction rules of each corner; the kit has one set, which serves all three
@@ -53,8 +52,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(FLOW_BUILD)/$(1)/6_final.odb flow/lib/handoff
 	  $(PNR) -exit -threads $(THREADS) flow/lib/handoff.tcl > $(HANDOFF_WORK)/$(1)/spef_$$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/$(1)/spef_$$*.log; exit 1; }
 
-HANDOFF_FILES += $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+HANDOFF_FILES += $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_shift.lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
@@ -87,6 +86,35 @@ $(HANDOFF_TOP_WORK)/manas_acl_typical.lib: $(call handoff_top_inputs,typical)
 
 $(HANDOFF_TOP_WORK)/manas_acl_fast.lib: $(call handoff_top_inputs,fast)
 	$(call handoff_top_view,fast)
+
+# Shift views of every level, written like the func ones from the shift constraints. The top's
+# session reads the partitions' shift views of its corner, which keep the func names in folders
+# of their own, since that is where the top's setup looks for them.
+HANDOFF_SHIFT_SETTINGS_manas_acl = MATCH_VIEWS=$(abspath $(HANDOFF_WORK)/acl_match/shift) \
+	COUNTER_VIEWS=$(abspath $(HANDOFF_WORK)/acl_counter/shift)
+handoff_shift_partitions_manas_acl = $(foreach part,$(TOP_PARTITIONS),$(HANDOFF_WORK)/$(part)/shift/$(part)_$(1).lib)
+
+$(HANDOFF_WORK)/%/shift.sdc: constraints/%.shift.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+# $(1) level, $(2) corner
+define handoff_shift_view
+$(HANDOFF_WORK)/$(1)/shift/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.spef \
+	$(HANDOFF_WORK)/$(1)/shift.sdc flow/lib/views.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl \
+	$(call handoff_shift_partitions_$(1),$(2))
+	@mkdir -p $$(@D)
+	$(HANDOFF_SHIFT_SETTINGS_$(1)) LEVEL=$(1) CORNER=$(2) STAGE_IN=$(FLOW_BUILD)/$(1)/6_final.odb \
+	  SDC_FILE=$(HANDOFF_WORK)/$(1)/shift.sdc SPEF=$(FLOW_BUILD)/$(1)/6_final.spef VIEW_LIB=$$@ THREADS=$(THREADS) \
+	  $(PNR) -exit -threads $(THREADS) flow/lib/views.tcl > $$(@D)/views_$(2).log 2>&1 \
+	  || { tail -n 30 $$(@D)/views_$(2).log; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_shift.lib: $(HANDOFF_WORK)/$(1)/shift/$(1)_$(2).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_shift_view,$(level),$(corner)))))
 
 # Flat timing of the whole hierarchy from the hand-off's own netlists and parasitics, by the
 # check-flat rules of scripts/checks.mk. A run that ends with a verdict is kept whether it passed

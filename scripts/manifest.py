@@ -8,13 +8,19 @@ import subprocess
 import sys
 
 
+# the func views keep the plain name
+def liberty_name(level, corner, mode):
+    return f"{level}_{corner}.lib" if mode == "func" else f"{level}_{corner}_{mode}.lib"
+
+
 def expected_files(levels, top, corners, modes, instances):
     files = []
     for level in levels:
         files.append((f"{level}/{level}.gds", level, "gds", "-", "-"))
         files.append((f"{level}/{level}.lef", level, "lef", "-", "-"))
-        for corner in corners:
-            files.append((f"{level}/{level}_{corner}.lib", level, "liberty", corner, "-"))
+        for mode in modes:
+            for corner in corners:
+                files.append((f"{level}/{liberty_name(level, corner, mode)}", level, "liberty", corner, mode))
         files.append((f"{level}/{level}.v", level, "netlist", "-", "-"))
         for corner in corners:
             files.append((f"{level}/{level}_{corner}.spef", level, "spef", corner, "-"))
@@ -131,7 +137,7 @@ def liberty_pins(path):
     return cells, arcs
 
 
-def check_views(root, level, corners, untimed):
+def check_views(root, level, corners, modes, untimed):
     errors = []
     ports = netlist_ports(os.path.join(root, level, f"{level}.v"))
     if not ports:
@@ -142,8 +148,7 @@ def check_views(root, level, corners, untimed):
         errors.append(f"{level}.lef: pins differ from the netlist's ports, missing {sorted(ports - pins)[:5]}, "
                       f"extra {sorted(pins - ports)[:5]}")
 
-    for corner in corners:
-        name = f"{level}_{corner}.lib"
+    for name in [liberty_name(level, corner, mode) for mode in modes for corner in corners]:
         cells, arcs = liberty_pins(os.path.join(root, level, name))
         if cells != [level]:
             errors.append(f"{name}: cells {cells}, expected {level} alone")
@@ -196,7 +201,7 @@ def main():
                 if problem:
                     errors.append(f"{path}: {problem}")
         for level in args.levels:
-            errors += check_views(args.dir, level, args.corners, set(args.untimed))
+            errors += check_views(args.dir, level, args.corners, args.modes, set(args.untimed))
 
     head, dirty = source_commit()
     commit = f"{head}{dirty}"
