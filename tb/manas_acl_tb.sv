@@ -429,6 +429,13 @@ module manas_acl_tb;
     repeat (2) @(negedge clk);
   endtask
 
+  // periodic ticks with count edges left out, for as many fewer closes
+  task automatic ticks_skip(int count);
+    tick_mode = 0;
+    repeat (count) @(negedge clk);
+    tick_mode = 1;
+  endtask
+
   // ring master
 
   class ring_frame;
@@ -1853,6 +1860,35 @@ module manas_acl_tb;
       else ticks_off_then_one(5 + 2 * s);
       verify_flips();
     end
+
+    // Stage 1 holds the banks while every bank queues three rounds of updates. Missing closes then leave
+    // the flip queue of stage 0 at one message with eight updates of stage 0 at issue, so the banks must
+    // hold before the next round issues, or the closes in every cycle take that queue to 17 messages.
+    congested_until = cycle + 1000000;
+    ticks_on(1);
+    traffic(TICK_LEAD + 10);
+    for (int k = 0; k < 9; k++) plan_rules(1, '{dense[1][k]}, 1500);
+    play_plan(30);
+
+    // stage 1 on banks 0 to 3 first, so stage 1 ends seven above stage 0
+    for (int round = 0; round < 3; round++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        int s;
+        int on_bank [$];
+        s = (round == 0 && b < 4) ? 1 : 0;
+        foreach (dense[s][i]) if (bank_of(s, dense[s][i]) == b) on_bank.push_back(dense[s][i]);
+        plan_rules(s, '{on_bank[4 + round]}, 1500);
+      end
+    end
+    play_plan(20);
+
+    // first round, then stage 0 down to one message
+    ticks_skip(2);
+    traffic(TICK_LEAD + 20);
+    ticks_skip(3);
+    traffic(TICK_LEAD + 20);
+    ticks_off();
+    verify_flips();
 
     // A bank held by a full flip queue takes every update already in the pipeline behind the stall, about
     // eleven headers of four updates, so its queue fills past 42 of its 48 places. Every count is read back.
