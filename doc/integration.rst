@@ -479,8 +479,8 @@ the arcs of a view do not depend on the clock period or on the port budgets, so
 the ``func`` views time the scan ports as well. The table gives scan arcs of
 the ``shift`` views at 20 ps transition on clock and data and a 10 fF load, the
 larger of rise and fall, and for a clock to output the latest. The figures come
-from a ``make handoff`` run on the routed layouts of commit a9a147c, whose
-manifest passed.
+from the ``make handoff`` of the release run (``runs/release.rst``), in the
+checkout of commit ``13252c9``, whose manifest passed.
 
 .. list-table:: Scan arcs of the ``shift`` views (ps)
    :header-rows: 1
@@ -562,11 +562,10 @@ arc, or when the checkout moved to another commit during the build.
 Open items
 ----------
 
-The release run (``runs/release.rst``) passed sign-off at every level, and
-left these items open or thin:
+The release run (``runs/release.rst``) passed sign-off at every level with the
+release bars, and left these items open or thin:
 
 - The latest ``clk`` arrival in flat timing is 587.0 ps with the 5% late
   derate in ``func`` at the slow corner, against 595 ps, after the ECO of
   ``runs/manas_acl-insertion.rst``.
 - ``scan_en`` has no arc in the timing views of either mode.
-- ``signoff run --release`` has not been run.

@@ -232,7 +232,7 @@ extraction.
      - 163,690
    * - ``release``
      - match
-     - sign-off
+     - sign-off, ``0677ad0``
      - +66.8
      - 0
      - +9.1
@@ -241,7 +241,7 @@ extraction.
      - 17,916
    * - ``release``
      - counter
-     - sign-off
+     - sign-off, ``0677ad0``
      - +3.9
      - 0
      - +8.5
@@ -250,7 +250,7 @@ extraction.
      - 13,622
    * - ``release``
      - top
-     - sign-off
+     - sign-off, ``0677ad0``
      - +21.8
      - 0
      - +5.3
@@ -260,6 +260,33 @@ extraction.
    * - ``manas_acl-insertion``
      - top
      - sign-off
+     - +21.8
+     - 0
+     - +5.4
+     - 1
+     - 0
+     - 163,690
+   * - ``release``
+     - match
+     - sign-off, release bars, ``13252c9``
+     - +66.8
+     - 0
+     - +9.1
+     - 783
+     - 0
+     - 17,916
+   * - ``release``
+     - counter
+     - sign-off, release bars, ``13252c9``
+     - +3.9
+     - 0
+     - +8.5
+     - 57
+     - 0
+     - 13,622
+   * - ``release``
+     - top
+     - sign-off, release bars, ``13252c9``
      - +21.8
      - 0
      - +5.4

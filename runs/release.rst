@@ -1,56 +1,63 @@
-Release 1.0, make signoff from a clean checkout
+Release 1.0, make signoff with the release bars
 ===============================================
 
-Run: a detached checkout of commit ``0677ad0`` with an empty ``build/``,
-``make -j 2 THREADS=4 SIGNOFF_JOBS=8 signoff SIGNOFF_ARGS=--record``, started
-at 18:46 and ended at 21:21 (2 h 35 min). Before the top's whole run began, the
-checkout's ``signoff/pending`` was emptied as in commit ``caa8711``, the only
-source file of that checkout that differs from it. The rebuild from RTL to GDS
-took about 9 minutes, the three whole runs 43, 49 and 44 minutes, and the
-project's own checks about 10 minutes. ``--record`` wrote the figures of each
-run to ``runs/signoff.csv``, which is committed. Later commits change no input
-of the layouts: the top's synthesis command of ``01501eb`` is the one that a
-clean build of ``0677ad0`` already ran.
+Run: a detached checkout of commit ``13252c9`` with an empty ``build/``,
+``make -j 2 THREADS=4 SIGNOFF_JOBS=8 signoff SIGNOFF_ARGS=--release``, from
+00:40 to 02:20 (1 h 40 min), exit 0. The rebuild from RTL to GDS and views
+took about 3 minutes, the three whole runs 22, 27 and 33 minutes, and ``make
+check-own`` 14 minutes. With ``--release`` an open item fails, and only the
+design's own twelve bench runs count for coverage and mutants. In the same
+checkout ``make handoff`` then wrote 84 files in 9 minutes, and its six flat
+runs and its manifest passed::
 
-The layouts are the same bytes as those of ``runs/closure.rst`` after its last
-change (DEF and GDS of all three levels compared with ``cmp``), and ``make
-handoff`` on them wrote 75 files, passed its manifest and its six flat runs
-(``doc/integration.rst``, Views).
+    PASS manifest: 84 files, commit 13252c9f52fd2bd13c3fc5b18b0df0e26f1cd7f1, build/handoff/manifest.tsv
+
+The layouts of every level (DEF, GDS and netlist) are the same bytes as those
+of the clean build of ``a9a147c`` below and of the build in which the
+insertion ECO was made. Commit ``13252c9`` differs from ``a9a147c`` in the
+hand-off's shift views and one phase of the ``dense`` run.
 
 Verdicts
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 32 50
+   :widths: 18 30 52
 
    * - Level
      - Verdict
-     - Report lines
+     - Report line
    * - ``acl_match``
-     - SIGNOFF PASS, 43 minutes
-     - ``SIGNOFF PASS acl_match: 28 passed; not applicable: frozen, antenna,
-       rebuilt, levels, faults, record``
+     - SIGNOFF PASS, 22 minutes
+     - ``SIGNOFF PASS acl_match: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults``
    * - ``acl_counter``
-     - SIGNOFF PASS, 49 minutes
-     - ``SIGNOFF PASS acl_counter: 28 passed; not applicable: frozen,
-       antenna, rebuilt, levels, faults, record``
+     - SIGNOFF PASS, 27 minutes
+     - ``SIGNOFF PASS acl_counter: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
    * - ``manas_acl``
-     - SIGNOFF PASS, 44 minutes
-     - ``SIGNOFF PASS manas_acl: 29 passed; not applicable: frozen, antenna,
-       rebuilt, faults, record``
+     - SIGNOFF PASS, 33 minutes
+     - ``SIGNOFF PASS manas_acl: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults``
    * - ``make check-own``
-     - FAIL, one item
-     - scan, four-state and SLVT pass; flat timing passes setup and hold in all six contexts and misses the clock insertion limit in ``func`` at the slow corner by 1.7 ps
+     - pass, 14 minutes
+     - scan, four-state, SLVT and flat timing in all six contexts
 
-The top's levels check found both partitions' runs of the same GDS and RTL::
+Lines of the top's report::
 
+    PASS  ir           2 of 2 items passed, 966 s
+    PASS  gatesim      24 of 24 items passed, 1111 s
+    PASS  mutants      2 of 2 items passed, 1653 s
+    PASS  drc          3 of 3 items passed, 1978 s
     PASS  levels       2 of 2 items passed, 0 s
-    PASS  ir           2 of 2 items passed, 1862 s
-          drop/VDD  0.91714 % (at most 1.5), 6.42 mV at clkbuf_leaf_6_clk_registers_west (15.768, 286.47)
-          drop/VSS  0.82329 % (at most 1.5), 5.76 mV at clkbuf_leaf_6_clk_registers_west (15.768, 286.2)
-    PASS  drc          3 of 3 items passed, 2612 s
-    PASS  mutants      2 of 2 items passed, 2290 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS manas_acl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its drop items in ``report.json``::
+
+    0.91714 % (at most 1.5), 6.42 mV at clkbuf_leaf_6_clk_registers_west (15.768, 286.47)
+    0.82329 % (at most 1.5), 5.76 mV at clkbuf_leaf_6_clk_registers_west (15.768, 286.2)
 
 Figures
 -------
@@ -70,7 +77,7 @@ Figures
    * - hold slack, fast corner
      - +9.1 ps
      - +8.5 ps
-     - +5.3 ps
+     - +5.4 ps
    * - setup slack, ``shift``, slow corner
      - +5.49 ns
      - +5.48 ns
@@ -87,10 +94,10 @@ Figures
      - 11,012
      - 50,371
      - 8,911 (103,330 with the partitions)
-   * - utilization
-     - 53.2%
-     - 57.6%
-     - 81.2% (partitions counted whole)
+   * - die area, goal
+     - 34,497 um\ :sup:`2`, 34,400 to 34,600
+     - 24,348 um\ :sup:`2`, 24,280 to 24,420
+     - 201,660 um\ :sup:`2`, 201,200 to 202,100
    * - DRC markers, router violations
      - 0, 0
      - 0, 0
@@ -103,10 +110,10 @@ Figures
      - 24 of 24
      - 24 of 24
      - 24 of 24
-   * - clock latency to the registers, slow
-     - 250 ps
-     - 257 ps
-     - 509 ps (top's own registers)
+   * - mutants caught by the design's bench, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
 
 Scan shift (``make check-own``): 124 chains of 121 to 221 flops, 22,756 flops
 in all, every chain shifts. Four-state reset run: 409 ``clk`` samples and 100
@@ -124,82 +131,82 @@ from its whole run, under the top:
    * - Mode, corner
      - top setup / hold
      - partitions' worst hold
-     - clock insertion, limit 595 ps
+     - ``clk`` insertion, limit 595 ps
    * - func slow
-     - +11.4 / +16.6 ps
+     - +20.3 / +13.0 ps
      - +32.7 ps (counter)
-     - **596.7 ps, FAIL**
+     - 587.0 ps
    * - func typical
-     - +98.2 / +24.8 ps
+     - +100.0 / +24.8 ps
      - +19.1 ps (counter)
-     - 446.7 ps
+     - 440.9 ps
    * - func fast
-     - +135.6 / +12.1 ps
+     - +138.0 / +12.1 ps
      - +8.5 ps (counter)
-     - 361.3 ps
+     - 357.8 ps
    * - shift slow
-     - +601.8 / +9.1 ps
+     - +601.8 / +8.8 ps
      - +32.7 ps (counter)
-     - 580.5 ps
+     - 573.2 ps
    * - shift typical
-     - +738.3 / +24.8 ps
+     - +738.3 / +22.6 ps
      - +19.1 ps (counter)
-     - 437.7 ps
+     - 431.9 ps
    * - shift fast
      - +811.5 / +12.1 ps
      - +8.5 ps (counter)
-     - 356.5 ps
+     - 353.0 ps
 
 Every one of the 60 SRAMs has 10 ps of hold or more at its inputs at the fast
 corner. The insertion figure is the latest clock arrival at any register with
-the constraints' 5% late derate, at a queue flop of ``u_counter``
-(``g_bank[7].u_bank.u_queue.g_lane[3].g_row[1].entry_data[22]``). The clock
-balance now sets each partition's mean register arrival at the top's
-(``runs/closure.rst``), and the counter's latest flops come about 45 ps after
-its own mean, so this flop stands 1.7 ps past the limit. The hand-off's flat
-run on the same layout, with the router's own extraction, read 591.3 ps. The
-miss stands in ``signoff/pending`` as ``flat_insertion``.
-
-The fix belongs in the top's routed ECO stage. The counter's pin is reached
-through four ``BUFx4f`` delay cells behind ``clk_tap_north_west``. Swapping the
-one at the pin for another master in a timing session of the routed top (with
-its own extraction, slow corner) moved the arrival at ``u_counter/clk`` from
-327.8 ps to 323.3 ps with ``BUFx6f`` and to 322.4 ps with ``BUFx12f``, and
-taking one delay cell out moves it about 30 ps. A swap alone would leave about
-3 ps of margin. Taking a cell out unbalances the counter against the other
-branches by a stage, and the hold of the paths that leave the counter would
-then have to be timed again; paths that end in the counter have 89.5 ps of
-setup slack in flat timing. Neither was done in this run.
+the constraints' 5% late derate, at a queue flop of ``u_counter`` in ``func``
+and at a flop of ``u_match3`` in ``shift`` at the slow corner.
 
 Mutants
 -------
 
-Each level's mutants were drawn from its own RTL and caught by the top's
-testbench, with the dense rule set run as an extra bench. At a release only the
-design's own bench counts, and it alone catches 27 of 30 at the match
-partition (control 18 of 20), 27 of 30 at the counter (control 19 of 20) and
-28 of 30 at the top (control 19 of 20).
+Each level's mutants are drawn from its own RTL and caught by the top's
+testbench. Outside a release the ``dense`` run counts too, as an extra bench
+(the design check allows twelve runs, and the design's bench has twelve).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 56
+   :widths: 16 20 20 44
 
    * - Level
-     - All
-     - Control
-     - Survivors
+     - Release, design's bench
+     - With ``dense``
+     - Survivors of the design's bench
    * - ``acl_match``
-     - 27 of 30
-     - 18 of 20
-     - 25, 29, 30, 104, 107, each argued below
+     - 27 of 30, control 18 of 20
+     - 27 of 30, control 18 of 20
+     - 25, 29, 30, control 104 and 107, each argued below; 9 and 11 set
+       aside by sign-off's rule for RAM pins
    * - ``acl_counter``
-     - 28 of 30
-     - 20 of 20
-     - 5 (a miss), 8 (argued below)
+     - 27 of 30, control 19 of 20
+     - 29 of 30, control 20 of 20
+     - 0, 5 and control 107, caught by ``dense``; 8, argued below
    * - ``manas_acl``
-     - 30 of 30
-     - 19 of 20
-     - control 95 (argued below)
+     - 28 of 30, control 19 of 20
+     - 30 of 30, control 19 of 20
+     - 20 and 28, caught by ``dense``; control 95, argued below
+
+The counter's figure with ``dense`` comes from ``signoff run
+signoff/acl_counter.toml --only bench,mutants`` on commit ``13252c9``, and the
+top's from the whole run of ``0677ad0`` below, whose draw is the same. Mutant
+5 of the counter, ``'!hold'`` stuck at 0 in ``flip_full`` (``acl_counter.sv``,
+the flip queue's place count), drops bank 0's issue reservation of stage 0.
+It matters only when the count of that queue stands at exactly nine as the
+banks are released. The ``dense`` run's new phase holds the banks on stage 1,
+lets every bank queue three rounds of updates, and leaves out five ticks so
+that stage 0 holds one message with eight stage-0 updates at issue. The design
+then holds again and the queue peaks at 12; with the mutant the queue takes 17
+messages, a close is read twice, and the burst check of the next window fails
+(``crossing_latency``). Counter 0 and control 107 (a lane write of a bank
+queue and a flip queue gate, ``counter_queue.sv:82``) and the top's 20 (one
+AND input of ``u_match1``) and 28 (a flip queue gate of ``u_counter``) are
+caught by ``dense`` alone, which fills every bank queue and drives every field
+of every stage near a miss.
 
 The arguments below hold at the top's ports under the interface specification.
 A forced copy of each fault also passed every run in the simulator, which
@@ -238,12 +245,6 @@ agrees with the argument but proves nothing.
    which clears the count in both designs. A frame of more than 21 nibbles
    never reaches the partition, because the next request follows the response.
 
-``acl_counter`` 5, ``acl_counter.sv:251``, ``!hold`` stuck at 0 in ``flip_full``
-   Not equivalent, and a listed miss. A copy that drops every issue reservation
-   is caught by the dense run (the flip queue reaches 19 of 16 places), but the
-   drawn mutant survives. It matters only when a flip queue reaches its last
-   place, and the testbench's hold rounds reach 12 of 16.
-
 ``manas_acl`` control 95, ``top_config_hub.sv:109``, ``!response_busy`` inverted
    The hub then returns to idle one cycle after it sends a response instead
    of after the handshake ends. The next request reaches the hub only after the
@@ -252,48 +253,48 @@ agrees with the argument but proves nothing.
    within about four ``ring_clk`` and four ``clk`` cycles, so the hub never
    meets a busy handshake in either design.
 
-After the insertion ECO
------------------------
+Earlier runs toward the release
+-------------------------------
 
-Commit ``f4962ef`` adds a step to the top's routed ECO stage
-(``runs/manas_acl-insertion.rst``). In the build of this run, from a detached
-checkout of that commit, ``make manas_acl-final`` reran the top from
-``5_3_eco`` (the partitions' views were written again, the same bytes), then
-``signoff run signoff/manas_acl.toml -j 8 --record`` and ``make check-own``:
+``0677ad0``, ``make signoff`` from a clean checkout, 2 h 35 min
+   ``make -j 2 THREADS=4 SIGNOFF_JOBS=8 signoff SIGNOFF_ARGS=--record``, with
+   the checkout's ``signoff/pending`` emptied before the top's run. The three
+   whole runs gave SIGNOFF PASS (43, 49 and 44 minutes) and wrote
+   ``runs/signoff.csv``. ``make check-own`` then failed on one item, a flat
+   ``clk`` insertion of 596.7 ps in ``func`` at the slow corner against 595 ps,
+   at a queue flop of ``u_counter``. The clock balance sets each partition's
+   mean register arrival at the top's (``runs/closure.rst``), and the
+   counter's latest flops come about 45 ps after its own mean.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+``f4962ef``, insertion ECO in the same build
+   A step of the top's routed ECO stage gives the delay cell at a partition's
+   clock pin a stronger master where the partition's estimated latest register
+   passes the limit less 30 ps (``runs/manas_acl-insertion.rst``). It changed
+   the cells at ``u_counter``, ``u_match2`` and ``u_match3``. The top was rerun
+   from ``5_3_eco``, its whole run gave SIGNOFF PASS again (37 minutes, hold
+   +5.4 ps), and ``make check-own`` passed with the insertion at 587.0 ps. The
+   partitions' runs were those of ``0677ad0``, so no single ``make signoff``
+   covered that commit.
 
-   * - Run
-     - Result
-   * - ``manas_acl`` whole run, 37 minutes
-     - ``SIGNOFF PASS manas_acl: 29 passed; not applicable: frozen, antenna,
-       rebuilt, faults, record``; setup +21.8 ps, hold +5.4 ps, drop 0.917%
-       (VDD), levels 2 of 2 (the partitions' runs above)
-   * - ``make check-own``
-     - pass, exit 0 in 763 s: scan, four-state and SLVT as above; flat timing
-       in all six contexts, top setup +20.3 ps and hold +13.0 ps (``func``,
-       slow), worst top hold +8.8 ps (``shift``, slow), counter hold +8.5 ps
-       and match hold +14.8 ps (``func``, fast), every SRAM at 10 ps or more,
-       insertion 587.0 ps (``func``, slow) and 573.2 ps (``shift``, slow)
-
-The ECO step changed the delay cells at the clock pins of ``u_counter``,
-``u_match2`` and ``u_match3``, and its port hold step placed the same one delay
-cell as before. The top's DEF and GDS from an incremental build of the same
-commit are the same bytes.
+``a9a147c``, ``make signoff`` with the release bars from a clean checkout, 1 h 46 min
+   The first call, with ``SIGNOFF_ARGS="--release --record"``, rebuilt every
+   level from RTL to GDS in about 2 minutes and then stopped each whole run at
+   once (``SIGNOFF ERROR: CI and releases compare figures with the record;
+   write it in a run of your own``), and it was stopped during its own checks.
+   The second call, with ``--release`` alone in the same build, gave SIGNOFF
+   PASS at ``acl_match`` (23 minutes), ``acl_counter`` (26) and ``manas_acl``
+   (33), and ``make check-own`` passed (13), exit 0 in 1 h 36 min. Its figures
+   are those of the tables above, and its mutant draw and survivors under the
+   release bars are those of the release run. The record check passed at
+   every level against ``runs/signoff.csv``.
 
 What failed or went unchecked
 -----------------------------
 
-- ``make signoff`` ended with status 2: the three whole runs passed, and
-  ``make check-own`` failed on the flat clock insertion above. After the ECO
-  the top's run and the own checks were repeated as above; a single
-  ``make signoff`` of commit ``f4962ef`` from a clean checkout was not run.
-- ``signoff run --release`` was not run for any level: each whole run takes 43
-  to 49 minutes, and the time left after this run was spent on its record.
-- The counter's mutant 5 is a miss (above).
-- The hand-off's Liberty views cover ``func`` only, and ``scan_en`` has no arc.
+- Under the release bars the design's own bench leaves counter mutants 0, 5
+  and control 107 and the top's 20 and 28 to the ``dense`` run, which stands
+  outside the design's twelve runs.
 - Figures that rest on the SRAMs' typical-only views (paths through the SRAMs,
   and the SRAMs' power in the drop analysis) are estimates, as sign-off notes.
-- Continuous integration was not run again on a clean clone in this pass.
+- Continuous integration was not run again on a clean clone in this pass; the
+  landing runs it.
