@@ -172,6 +172,8 @@ ended. Otherwise it falls only when the ingress stops issuing and its two-entry
 skid buffer could overflow. The ingress stops for a counter stall (see
 `Counter partition ports`_) and leaves one empty slot in every 8 cycles while a
 configuration access to a field SRAM or an action SRAM is pending.
+Window closes at most once every 257 cycles never stop it (see
+`Counter partition ports`_).
 
 Every accepted header produces exactly one cycle with ``act_valid`` high, and
 actions leave in the order of acceptance. A header accepted at edge *a* drives
@@ -775,6 +777,16 @@ the same cycle concern different rules, and their order is free. A clear leaves 
 flip made before it. Banks hold their operations while a flip queue lacks room,
 so no message is lost.
 
+A stage makes at most one flip per rule in a window and one close message per
+close, and its flip queue sends one message a cycle. When successive closes are
+at least 257 cycles apart, the messages of a window never exceed its cycles, so
+the flip queues never hold the banks, whatever the thresholds. Up to this close
+rate the throughput of `Header and action`_ holds with every rule flipping in
+every window. At a higher close rate, such as a window length of 1 with a tick
+in every cycle, a flip queue can fill and hold the banks. Their queues then fill
+and ``upd_stall`` stops the ingress until the ticks slow down. No header,
+update, flip, clear or close is lost or repeated, and every count stays exact.
+
 ``upd_stall`` is high in cycle *n* + 1 when any bank queue holds 8 or more
 entries in cycle *n*. It is also high in reset and during the reset walk. When
 ``upd_stall`` is high in cycle *c*, the top issues no header in cycle *c* + 2.
@@ -902,7 +914,8 @@ no rule matches until software enables it again.
      - Frames are forwarded as before. The request that the node holds when
        the core reset event reaches it is answered with status 1 and zero
        data. Its access may have been made before the core reset, and it is
-       never made afterwards.
+       never made afterwards. The table below gives the outcome of a request
+       by the cycle in which it arrives.
      - A new request waits in the node until the ring domain has acknowledged
        the event. A counter request then waits for the end of the walk.
    * - ``scan_*``
@@ -944,6 +957,35 @@ never takes a request that the node has answered with status 1. A response
 from the hub reaches the node no later than the event. If it arrives first it
 answers its request as usual, and if both arrive in the same cycle the request
 is answered with status 1.
+
+The outcome of a request for the hub around a core reset follows from the
+``ring_clk`` edge *e* at which the node samples its last flit. The raise is the
+first edge of the reset interval, the edge at which ``hdr_ready`` falls. It is
+the fourth ``clk`` edge after ``rst_n`` falls, or the fifth when the reset
+synchronizer adds one. Let *R* be the third ``ring_clk`` edge after the raise.
+
+.. list-table:: Request outcome around a core reset
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Last flit sampled at
+     - Outcome
+   * - *e* before *R*
+     - Made before the reset interval and answered with status 0, or never
+       made and answered with status 1.
+   * - *e* at *R*
+     - Waits in the node, is made after the reset and answered with status 0.
+       When the event synchronizer adds an edge, the request is never made
+       and is answered with status 1.
+   * - *e* after *R*
+     - Waits in the node, is made after the reset and answered with status 0.
+
+A request that waits is made once the hub takes requests again, and a counter
+request also after the walk. A write answered with status 0 therefore reads back
+the value that the reset leaves when its last flit came before *R*, and its own
+value when it came at *R* or later. The value that the reset leaves is the
+Reset column of the `Register map`_, the walk's value for a counter entry, and
+the written value for a register without a reset value.
 
 Every core reset reaches the ring domain as an event, including one shorter than
 a ``ring_clk`` period. A core reset that begins while an event is still raised
