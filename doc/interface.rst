@@ -971,8 +971,9 @@ synchronizer adds one. Let *R* be the third ``ring_clk`` edge after the raise.
    * - Last flit sampled at
      - Outcome
    * - *e* before *R*
-     - Made before the reset interval and answered with status 0, or never
-       made and answered with status 1.
+     - Made before the reset interval, or never made. Status 0 means that
+       it was made. With status 1 it may have been made, because the hub's
+       response can reach the node in the same cycle as the event.
    * - *e* at *R*
      - Waits in the node, is made after the reset and answered with status 0.
        When the event synchronizer adds an edge, the request is never made

@@ -785,10 +785,15 @@ written from the specification.
      - A rule idle over many windows.
    * - ``core_reset``
      - Core reset alone in mid-traffic, an access in the first cycle after it,
-       a request pending across it, a short reset pulse, and a threshold write
-       during the reset walk.
+       a request pending across it, and a threshold write during the reset
+       walk. Resets of exactly two periods, idle and in traffic, with a write
+       whose last flit arrives in the first cycle after the interval. Writes
+       raced against resets, each checked against the row of the outcome
+       table that the ring edge of its last flit selects.
    * - ``ring_reset``
-     - Ring reset alone in mid-traffic with a read pending.
+     - Ring reset alone in mid-traffic with a read pending, and resets of
+       exactly two periods, idle and with frames on the ring, each followed
+       by a frame start in the first ring cycle after the interval.
    * - ``ring_chain``
      - Frames through a chain of nodes, with responses between passing frames,
        on a ring clock of 4.3 ns so that the crossings meet the core clock at

@@ -127,6 +127,7 @@ module manas_acl_tb;
   longint ready_low_streak;
   longint longest_ready_low;
   longint stall_events;
+  longint walk_end;
 
   task automatic fail(string text);
     errors++;
@@ -862,6 +863,7 @@ module manas_acl_tb;
       if (act_valid === 1'b1 && cycle > fall + 30) fail("act_valid during the reset walk");
     end
     ready_again = cycle;
+    walk_end = cycle;
     // the reset flushed every packet accepted before it
     flushed_count += expected.size();
     expected.delete();
@@ -871,6 +873,130 @@ module manas_acl_tb;
     if (cycle >= rise + 2000) fail("hdr_ready never rose after the core reset");
     else if (ready_again - rise < BANK_ENTRIES) fail($sformatf("hdr_ready rose %0d cycles after the reset, before a walk of %0d entries", ready_again - rise, BANK_ENTRIES));
     else note($sformatf("core reset of %.1f ns: hdr_ready back %0d cycles after the pin rose", low_ns, ready_again - rise));
+  endtask
+
+  // pins and ring flits as the design samples them, counted in edges of each clock
+  longint clk_edges = 0;
+  realtime clk_edge_time;
+  int core_low_run = 0;
+  longint core_first_low = -100;
+  longint core_last_low = -100;
+  longint raise_edges [$];
+  longint raise_ring [$];
+  bit ready_before_raise;
+  longint ring_edges = 0;
+  realtime ring_edge_time;
+  longint ring_last_low = -100;
+  longint ring_edge_clk [1024];
+  int flits_left = 0;
+  int frame_tag;
+  longint sof_edge [256];
+  longint last_flit_edge [256];
+  longint last_flit_clk [256];
+  longint last_request_clk = -100;
+  realtime core_pin_fall;
+  realtime ring_pin_fall;
+
+  // the raise is the fourth clk edge after rst_n falls, where hdr_ready falls unless it was low already
+  always @(posedge clk) begin
+    clk_edges++;
+    clk_edge_time = $realtime;
+    if (reset_done && clk_edges == core_first_low + 4 && ready_before_raise && hdr_ready !== 1'b0)
+      fail("hdr_ready did not fall at the fourth clk edge after rst_n fell");
+    if (rst_n === 1'b0) begin
+      if (core_low_run == 0) core_first_low = clk_edges;
+      core_low_run++;
+      core_last_low = clk_edges;
+    end else begin
+      core_low_run = 0;
+    end
+    if (clk_edges == core_first_low + 3) begin
+      raise_edges.push_back(clk_edges);
+      raise_ring.push_back(ring_edges);
+      ready_before_raise = hdr_ready === 1'b1;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    ring_edge_time = $realtime;
+    ring_edge_clk[ring_edges % 1024] = clk_edges;
+    if (ring_rst_n === 1'b0) ring_last_low = ring_edges;
+    if (ring_in_valid === 1'b1 && ring_in_sof === 1'b1) begin
+      flits_left = 0;
+      if (ring_in_data[15:11] == 5'd0) begin
+        frame_tag = int'(ring_in_data[7:0]);
+        flits_left = ring_in_data[10] ? 5 : 1;
+        sof_edge[frame_tag] = ring_edges;
+      end
+    end else if (ring_in_valid === 1'b1 && flits_left > 0) begin
+      flits_left--;
+      if (flits_left == 0) begin
+        last_flit_edge[frame_tag] = ring_edges;
+        last_flit_clk[frame_tag] = clk_edges;
+        last_request_clk = clk_edges;
+      end
+    end else begin
+      flits_left = 0;
+    end
+  end
+
+  // legal pulses only
+  always @(rst_n) begin
+    if (rst_n === 1'b0) core_pin_fall = $realtime;
+    else if (reset_done && $realtime - core_pin_fall < 2.0 * period_ns - 0.001)
+      fail($sformatf("rst_n held low %.3f ns, under two clk periods", $realtime - core_pin_fall));
+  end
+
+  always @(ring_rst_n) begin
+    if (ring_rst_n === 1'b0) ring_pin_fall = $realtime;
+    else if (reset_done && $realtime - ring_pin_fall < 2.0 * ring_period_ns - 0.001)
+      fail($sformatf("ring_rst_n held low %.3f ns, under two ring_clk periods", $realtime - ring_pin_fall));
+  end
+
+  // returns a tenth of a period after ring edge target
+  task automatic wait_ring_edge(longint target);
+    while (ring_edges < target) begin
+      @(posedge ring_clk);
+      #(0.1 * ring_period_ns);
+    end
+  endtask
+
+  // frames back to back, each followed by its gap, the first sampled by the design at ring edge first
+  task automatic send_frames_at(ring_frame frames [$], longint first);
+    tx_hold = 1;
+    wait_ring_edge(first - 1);
+    if (tx_busy || tx_gap != 0 || tx_queue.size() > 0) fail("ring master busy when a timed frame was due");
+    foreach (frames[i]) tx_queue.push_back(frames[i]);
+    tx_hold = 0;
+  endtask
+
+  // a read placed at one ring edge, checked against the model
+  task automatic placed_read(bit [15:0] address, longint at, output bit [1:0] status, output bit [63:0] data, output longint taken_at);
+    ring_frame frames [$];
+    int tag;
+    bit got;
+    string text;
+    ring_requests++;
+    tag = allocate_tag();
+    tag_node[tag] = 0;
+    sof_edge[tag] = -1;
+    frames.push_back(request_frame(0, address, '0, dut_hops(), tag));
+    tag_start[tag] = cycle;
+    send_frames_at(frames, at);
+    wait_tag(tag, 4000, got);
+    taken_at = sof_edge[tag];
+    status = 2'd3;
+    data = '0;
+    if (!got) begin
+      fail($sformatf("no response to the read of %04h placed at ring edge %0d", address, at));
+    end else begin
+      status = tag_status[tag];
+      data = tag_data[tag];
+      text = model.read_done(address, status, data, tag_start[tag], tag_finish[tag]);
+      if (text != "") fail(text);
+    end
+    tag_busy[tag] = 0;
   endtask
 
   task automatic ring_reset(int low_ring_cycles);
@@ -884,6 +1010,183 @@ module manas_acl_tb;
     for (int i = 0; i < 256; i++) begin
       if (tag_busy[i] && !tag_done[i] && tag_node[i] == 0) tag_abandoned[i] = 1;
     end
+  endtask
+
+  // A write whose last flit the node samples in the first clk cycle after a core reset of exactly two
+  // periods, or in the cycle after that, where the interval ends if the reset synchronizer adds an edge.
+  // The event reaches the node after the flit, so the write is answered with status 1 and never made.
+  task automatic core_reset_minimum(int s, bit late, bit busy);
+    ring_frame frames [$];
+    planned_t header;
+    int tag;
+    longint last;
+    realtime flit_time;
+    realtime clock_edge;
+    realtime fall_time;
+    bit got;
+    bit [63:0] data;
+    string where;
+    where = $sformatf("write ending %s a two-period core reset%s", late ? "a cycle late after" : "in the first cycle after",
+                      busy ? " in traffic" : "");
+    write_register({3'd0, 13'h0}, 64'(random.range(1, 32'h7fff_ffff)));
+    if (busy) begin
+      default_traffic();
+      traffic(200);
+    end else begin
+      drain();
+    end
+
+    // frame and pin placed against each other
+    while (dut_busy) @(negedge clk);
+    dut_busy = 1;
+    ring_requests++;
+    tag = allocate_tag();
+    tag_node[tag] = 0;
+    last_flit_clk[tag] = -1;
+    frames.push_back(request_frame(1, {3'd0, 13'h0}, 64'(random.range(1, 32'h7fff_ffff)), dut_hops(), tag));
+    wait_ring_edge(ring_edges + 1);
+    last = ring_edges + 8;
+    flit_time = ring_edge_time + (last - ring_edges) * ring_period_ns;
+    clock_edge = clk_edge_time + $floor((flit_time - clk_edge_time) / period_ns) * period_ns;
+    fall_time = clock_edge - (late ? 5.7 : 4.7) * period_ns;
+    fork
+      send_frames_at(frames, last - 5);
+      begin
+        #(fall_time - $realtime);
+        core_reset_checked(2.0 * period_ns);
+
+        // the header offered through the walk is taken in the first cycle of hdr_ready
+        @(negedge clk);
+        #(0.1 * period_ns);
+        if (expected.size() != 1 || expected[0].accept != walk_end + 1)
+          fail($sformatf("%s: no header accepted in the first cycle of hdr_ready, cycle %0d", where, walk_end + 1));
+      end
+      if (!busy) begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        repeat (20) @(negedge clk);
+        header.valid = 1;
+        header.header = random.wide();
+        header.length = 14'(random.range(64, 1500));
+        plan.push_back(header);
+      end
+    join
+
+    // answered with status 1, never made
+    wait_tag(tag, 3000, got);
+    if (core_last_low - core_first_low != 1)
+      fail($sformatf("%s: rst_n sampled low at %0d clk edges, expected 2", where, core_last_low - core_first_low + 1));
+    if (last_flit_clk[tag] != core_last_low + (late ? 4 : 3))
+      fail($sformatf("%s: last flit sampled after clk edge %0d, expected %0d", where, last_flit_clk[tag], core_last_low + (late ? 4 : 3)));
+    if (!got) fail({where, ": no response"});
+    else if (tag_status[tag] != 2'd1 || tag_data[tag] != 0)
+      fail($sformatf("%s: answered status %0d data %016h, expected status 1", where, tag_status[tag], tag_data[tag]));
+    tag_answered[tag] = cycle;
+    tag_busy[tag] = 0;
+    dut_busy = 0;
+    peek_register({3'd0, 13'h0}, data);
+    if (data != 0) fail($sformatf("%s: default action reads %016h after the walk, expected the reset value 0", where, data));
+
+    // profiles and enables back
+    for (int f = 0; f < FIELDS; f++) write_register(match_address(s, 'h10 + f), 64'(rules.offset[s][f]));
+    write_enable(s, active_mask(s));
+    configured[s] = 1;
+    traffic(100);
+  endtask
+
+  // A ring reset of exactly two ring_clk periods. The first frame start after the interval is taken, at
+  // the third edge after the pin's last low sample, or at the fourth where a synchronizer that adds an
+  // edge would end the interval, and a frame start at the edge before that is ignored. In traffic,
+  // frames for the next node straddle the pin and the interval.
+  task automatic ring_reset_minimum(bit late, bit busy);
+    ring_frame frames [$];
+    ring_frame frame;
+    int early;
+    int probe;
+    longint fall;
+    longint limit;
+    longint acts_before;
+    bit got;
+    string text;
+    string where;
+    where = $sformatf("frame start %s a two-period ring reset%s", late ? "a cycle late after" : "in the first cycle after",
+                      busy ? " in traffic" : "");
+    while (dut_busy) @(negedge clk);
+    dut_busy = 1;
+    tx_hold = 1;
+    wait (!tx_busy);
+    repeat (3) @(negedge ring_clk);
+    wait_ring_edge(ring_edges + 1);
+    fall = ring_edges + 6;
+
+    // through frames, an early read and the probe
+    early = -1;
+    if (busy) begin
+      frame = request_frame(1, match_address(1, 0), 64'(random.next()), dut_hops() + 1, 0);
+      frame.tag = -1;
+      frame.gap = late ? 1 : 0;
+      frames.push_back(frame);
+      if (!late) begin
+        frame = request_frame(0, match_address(1, 1), '0, dut_hops() + 1, 0);
+        frame.tag = -1;
+        frames.push_back(frame);
+      end
+    end
+    if (late) begin
+      early = allocate_tag();
+      tag_node[early] = 0;
+      sof_edge[early] = -1;
+      frames.push_back(request_frame(0, {3'd0, 13'h0}, '0, dut_hops(), early));
+    end
+    ring_requests++;
+    probe = allocate_tag();
+    tag_node[probe] = 0;
+    sof_edge[probe] = -1;
+    frames.push_back(request_frame(0, {3'd0, 13'h0}, '0, dut_hops(), probe));
+
+    fork
+      send_frames_at(frames, busy ? fall - 3 : late ? fall + 4 : fall + 5);
+      begin
+        wait_ring_edge(fall);
+        #(0.2 * ring_period_ns);
+        ring_reset_fall = cycle;
+        ring_reset_active = 1;
+        acts_before = act_count;
+        ring_rst_n = 0;
+        #(2.0 * ring_period_ns);
+        ring_rst_n = 1;
+        ring_reset_rise = cycle;
+      end
+      // nothing leaves the node before the probe's response
+      if (!busy) begin
+        wait_ring_edge(fall + 3);
+        limit = cycle + 4000;
+        while (ring_out_valid !== 1'b1 && cycle < limit) @(negedge ring_clk);
+        if (ring_out_sof !== 1'b1 || ring_out_data[11:10] != 2'd2 || ring_out_data[7:0] != 8'(probe))
+          fail($sformatf("%s: ring_out_valid high before the probe's response, flit %04h", where, ring_out_data));
+      end
+    join
+
+    wait_tag(probe, 4000, got);
+    if (ring_last_low != fall + 2) fail($sformatf("%s: ring_rst_n sampled low up to ring edge %0d, expected %0d", where, ring_last_low, fall + 2));
+    if (sof_edge[probe] != ring_last_low + (late ? 4 : 3))
+      fail($sformatf("%s: frame start sampled at ring edge %0d, expected %0d", where, sof_edge[probe], ring_last_low + (late ? 4 : 3)));
+    if (!got) begin
+      fail({where, ": not taken"});
+    end else begin
+      text = model.read_done({3'd0, 13'h0}, tag_status[probe], tag_data[probe], tag_start[probe], tag_finish[probe]);
+      if (text != "") fail({where, ": ", text});
+    end
+    tag_busy[probe] = 0;
+    if (late) begin
+      if (sof_edge[early] != ring_last_low + 2)
+        fail($sformatf("%s: early frame start sampled at ring edge %0d, expected %0d", where, sof_edge[early], ring_last_low + 2));
+      if (tag_done[early]) fail($sformatf("%s: frame start at the last edge of the interval was taken", where));
+      tag_abandoned[early] = 1;
+    end
+    if (busy && act_count - acts_before < 20) fail({where, ": packet traffic stopped"});
+    ring_reset_active = 0;
+    dut_busy = 0;
   endtask
 
   always @(negedge ring_clk) begin
@@ -2074,10 +2377,10 @@ module manas_acl_tb;
     tag_busy[tag] = 0;
     dut_busy = 0;
 
-    // short pulse on the pin, one clock long, and a threshold write that reaches the counter during the walk
+    // shortest legal pulse, and a threshold write that reaches the counter during the walk
     @(negedge clk);
     fork
-      core_reset_checked(period_ns);
+      core_reset_checked(2.0 * period_ns);
       begin
         wait (rst_n === 1'b0);
         wait (rst_n === 1'b1);
@@ -2087,12 +2390,21 @@ module manas_acl_tb;
         if (status != 0) fail($sformatf("threshold write sent during the walk answered status %0d", status));
       end
     join
+    if (last_request_clk >= walk_end)
+      fail($sformatf("threshold write of the walk reached the node at cycle %0d, after the walk ended at %0d", last_request_clk, walk_end));
     read_register(counter_address(1, s, x), data);
     if (data[62:31] != 32'd800) fail($sformatf("burst word %016h after a threshold write held over the walk, expected threshold 800", data));
     for (int f = 0; f < FIELDS; f++) write_register(match_address(s, 'h10 + f), 64'(rules.offset[s][f]));
     write_enable(s, active_mask(s));
     configured[s] = 1;
     traffic(500);
+
+    // resets of exactly two periods, idle and in traffic
+    core_reset_minimum(s, 0, 0);
+    core_reset_minimum(s, 1, 0);
+    core_reset_minimum(s, 0, 1);
+    core_reset_minimum(s, 1, 1);
+    traffic(200);
   endtask
 
   // a request outside the model, answered through raced_answer or peek_register
@@ -2143,15 +2455,18 @@ module manas_acl_tb;
     dut_busy = 0;
   endtask
 
-  // registers written across resets: window length, a profile of stage 0 and a threshold
+  // registers written across resets: window length, a profile of stage 0, a threshold and a staging piece,
+  // which has no reset value
   localparam int RACED_WINDOW = 0;
   localparam int RACED_PROFILE = 1;
   localparam int RACED_THRESHOLD = 2;
+  localparam int RACED_STAGING = 3;
 
   function automatic bit [15:0] raced_address(int kind, int rule);
     case (kind)
       RACED_WINDOW: return {3'd0, 13'h1};
       RACED_PROFILE: return match_address(0, 'h10 + rule % FIELDS);
+      RACED_STAGING: return match_address(rule % STAGES, (rule / STAGES) % 4);
       default: return counter_address(2, rule % STAGES, rule);
     endcase
   endfunction
@@ -2164,6 +2479,7 @@ module manas_acl_tb;
     case (kind)
       RACED_WINDOW: return 64'(random.range(1, 16'hffff));
       RACED_PROFILE: return 64'(random.range(1, 63));
+      RACED_STAGING: return random.next();
       default: return 64'(random.range(0, 32'h7fff_ffff));
     endcase
   endfunction
@@ -2176,55 +2492,165 @@ module manas_acl_tb;
     case (kind)
       RACED_WINDOW: return 64'(model.window_length);
       RACED_PROFILE: return 64'(model.profile[0][int'(address[3:0])]);
+      RACED_STAGING: return model.staging[int'(address[15:13]) - 1][64 * int'(address[1:0]) +: 64];
       default: return 64'(model.threshold[int'(address[9:8]) * 256 + int'(address[7:0])]);
     endcase
   endfunction
 
-  // A write answered with status 1 is never made afterwards, so after the walk its register holds what the
-  // model holds, the reset value. One answered with status 0 was made before the reset or after it, so the
-  // register holds the reset value or the written one, and the model follows what is read.
-  task automatic settle_raced_write(int kind, bit [15:0] address, bit [63:0] value, bit [1:0] status);
+  // rows of the outcome table around a core reset, and the row that the ports leave open
+  localparam int ROW_BEFORE = 0;
+  localparam int ROW_AT = 1;
+  localparam int ROW_AFTER = 2;
+  localparam int ROW_OPEN = 3;
+  int race_rows [4][4];
+  int race_aborted [4];
+
+  function automatic string row_name(int row);
+    case (row)
+      ROW_BEFORE: return "before R";
+      ROW_AT: return "at R";
+      ROW_AFTER: return "after R";
+      default: return "open";
+    endcase
+  endfunction
+
+  function automatic void clear_rows();
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int row = 0; row < 4; row++) race_rows[kind][row] = 0;
+    end
+    for (int row = 0; row < 4; row++) race_aborted[row] = 0;
+  endfunction
+
+  function automatic string row_counts();
+    string text;
+    int total;
+    text = "";
+    for (int row = 0; row < 4; row++) begin
+      total = race_rows[0][row] + race_rows[1][row] + race_rows[2][row] + race_rows[3][row];
+      text = {text, $sformatf("%s%s %0d (%0d/%0d/%0d/%0d, %0d with status 1)", row == 0 ? "" : ", ", row_name(row), total,
+                              race_rows[RACED_WINDOW][row], race_rows[RACED_PROFILE][row], race_rows[RACED_THRESHOLD][row],
+                              race_rows[RACED_STAGING][row], race_aborted[row])};
+    end
+    return text;
+  endfunction
+
+  // R is the third ring edge after the raise, and e the ring edge of the last flit. Of two resets, the
+  // second shares the first one's event when it begins before that event's acknowledge, raised one ring
+  // edge after R, has crossed into the clk domain (two clk edges, or three through a slow synchronizer).
+  // Otherwise it raises its own event at its first interval edge or later, so only e before the earliest
+  // R of that event is settled. The rest is left open.
+  function automatic int raced_row(longint e);
+    longint first;
+    longint crossed;
+    first = raise_ring[0] + 3;
+    if (e < first) return ROW_BEFORE;
+    if (raise_edges.size() > 1) begin
+      crossed = ring_edge_clk[(first + 1) % 1024] + 2;
+      if (raise_edges[1] >= crossed + 2 && e < raise_ring[1] + 3) return ROW_BEFORE;
+      if (raise_edges[1] >= crossed) return ROW_OPEN;
+    end
+    return e == first ? ROW_AT : ROW_AFTER;
+  endfunction
+
+  // Before R a write is made ahead of the reset, answered with status 0 or 1, or never made, answered with
+  // status 1, so the register holds the reset value, or where it has none the old or the written one, and
+  // one whose last flit came after the raise cannot have been made. At R or later it waits, is made after the reset with status 0 and holds its own
+  // value. An open write holds either, and the model follows what is read.
+  int made_with_status_1;
+
+  task automatic settle_raced_write(int kind, bit [15:0] address, bit [63:0] value, bit [1:0] status, int row, bit after_raise);
     bit [63:0] data;
     bit [63:0] field;
     bit [63:0] expected;
     string text;
+    string access;
     if (status > 2'd1) return;
     peek_register(raced_read_address(kind, address), data);
     field = raced_field(kind, data);
     expected = model_register(kind, address);
-    if (status == 2'd1) begin
-      if (field != expected) fail($sformatf("write %04h of %0h answered with status 1 was made: reads %0h after the walk, expected %0h", address, value, field, expected));
-    end else if (field == value && field != expected) begin
-      model.request_sent(1, address, value, cycle);
-      text = model.write_done(address, value, 2'd0, '0, cycle, cycle);
-      if (text != "") fail(text);
-    end else if (field != expected) begin
-      fail($sformatf("write %04h of %0h answered with status 0 reads %0h after the walk, expected %0h or the value", address, value, field, expected));
-    end
+    access = $sformatf("write %04h of %0h with its last flit %s, answered with status %0d,", address, value, row_name(row), status);
+    if (kind == RACED_STAGING && status == 2'd0 && row == ROW_BEFORE) expected = value;
+    case (row)
+      ROW_BEFORE: begin
+        if (status == 2'd0 && after_raise) fail({access, " though it reached the node after the raise"});
+        // with status 1 the hub may have made it, its response meeting the event in the node
+        if (kind == RACED_STAGING && status == 2'd1 && field == value) begin
+          expected = value;
+          made_with_status_1++;
+        end
+        if (field != expected) begin
+          fail($sformatf("%s reads %0h after the walk, expected %0h", access, field, expected));
+        end else if (kind == RACED_STAGING) begin
+          model.request_sent(1, address, field, cycle);
+          text = model.write_done(address, field, 2'd0, '0, cycle, cycle);
+          if (text != "") fail(text);
+        end
+      end
+      ROW_AT, ROW_AFTER: begin
+        if (status != 2'd0) begin
+          fail({access, " expected status 0"});
+        end else if (field != value) begin
+          fail($sformatf("%s reads %0h after the walk, expected its own value", access, field));
+        end else begin
+          model.request_sent(1, address, value, cycle);
+          text = model.write_done(address, value, 2'd0, '0, cycle, cycle);
+          if (text != "") fail(text);
+        end
+      end
+      default: begin
+        if (status == 2'd1 && field != expected) begin
+          fail($sformatf("%s was made: reads %0h after the walk, expected %0h", access, field, expected));
+        end else if (status == 2'd0 && field == value && field != expected) begin
+          model.request_sent(1, address, value, cycle);
+          text = model.write_done(address, value, 2'd0, '0, cycle, cycle);
+          if (text != "") fail(text);
+        end else if (field != expected) begin
+          fail($sformatf("%s reads %0h after the walk, expected %0h or the value", access, field, expected));
+        end
+      end
+    endcase
   endtask
 
   // One write raced against core resets. The pin falls lead_ns after the frame's first flit leaves the
   // master, and with gap_ns set it falls again gap_ns after it first rose.
   task automatic raced_write(int kind, int rule, real lead_ns, real gap_ns, output bit [1:0] status);
     int tag;
+    int row;
+    bit after_raise;
     bit [15:0] address;
     bit [63:0] value;
     address = raced_address(kind, rule);
     value = raced_value(kind);
+    if (kind == RACED_STAGING) write_register(address, ~value);
     send_request(1, address, value, tag);
+    last_flit_edge[tag] = -1;
     @(tx_started);
     #(lead_ns);
+    raise_edges.delete();
+    raise_ring.delete();
     fork
       core_reset_checked(2.2 * period_ns, gap_ns);
       raced_answer(tag, 1, address, status);
     join
+    row = raced_row(last_flit_edge[tag]);
+    after_raise = raise_edges.size() == 1 && last_flit_clk[tag] >= raise_edges[0];
     traffic(40);
-    settle_raced_write(kind, address, value, status);
+    settle_raced_write(kind, address, value, status, row, after_raise);
+    race_rows[kind][row]++;
+    if (status == 2'd1) race_aborted[row]++;
 
     // a normal access afterwards, with no ring reset
     write_register(address, raced_value(kind));
     check_register(raced_read_address(kind, address));
   endtask
+
+  // half-cycle steps across both ends of the lead, two-cycle steps between
+  function automatic real race_lead(int step);
+    if (step < 25) return 0.3 + 0.5 * step;
+    if (step < 33) return 12.3 + 2.0 * (step - 24);
+    if (step < 50) return 30.3 + 0.5 * (step - 33);
+    return 40.3 + 4.0 * (step - 50);
+  endfunction
 
   task automatic run_reset_race();
     bit [1:0] status;
@@ -2233,21 +2659,31 @@ module manas_acl_tb;
     valid_percent = 40;
     answers = '{0, 0, 0, 0};
 
-    // The last flit enters the node 22 clk cycles after the first leaves the master, and the node raises the
-    // request one ring clock later. The event of a pin that falls 8 to 24 cycles after the first flit reaches
-    // the ring domain from before the request is taken to after the hub has made it.
-    for (int step = 0; step <= 32; step++) begin
-      raced_write(step % 3, random.range(0, RULES - 1), (8.3 + 0.5 * step) * period_ns, 0.0, status);
+    // The last flit enters the node 22 clk cycles after the first leaves the master. A pin that falls up to 6
+    // cycles after the first flit puts R before the last flit, 6 to 10 cycles puts it on the last flit, and
+    // later puts it after. From about 31 cycles on the hub makes a write to its own register before the raise.
+    clear_rows();
+    for (int step = 0; step < 60; step++) begin
+      raced_write(step % 4, random.range(0, RULES - 1), race_lead(step) * period_ns, 0.0, status);
       answers[status]++;
     end
+    note({"raced writes by their last flit, all (window, profile, threshold, staging): ", row_counts()});
+    note($sformatf("staging writes made before the reset though answered with status 1: %0d", made_with_status_1));
     if (answers[0] == 0 || answers[1] == 0) fail("the raced reset never fell on both sides of the request");
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int row = ROW_BEFORE; row <= ROW_AFTER; row++) begin
+        if (race_rows[kind][row] == 0) fail($sformatf("no raced write to %04h had its last flit %s", raced_address(kind, 0), row_name(row)));
+      end
+    end
 
     // The same race behind a short reset 18 cycles earlier, whose acknowledge is still on its way back when
     // the raced reset comes, so that the hub may be open while the raced event travels to the ring domain.
+    clear_rows();
     for (int step = 0; step <= 28; step++) begin
       raced_write(step % 3, random.range(0, RULES - 1), (0.3 + 0.5 * step) * period_ns, 18.0 * period_ns, status);
       answers[status]++;
     end
+    note({"raced writes behind a short reset by their last flit: ", row_counts()});
     note($sformatf("raced writes answered: %0d with status 0, %0d with status 1, %0d not at all", answers[0], answers[1], answers[3]));
   endtask
 
@@ -2257,6 +2693,7 @@ module manas_acl_tb;
     default_traffic();
     valid_percent = 40;
     answers = '{0, 0, 0, 0};
+    clear_rows();
 
     // The second pulse falls 2 to 24 cycles after the first rises, in four phases of ring_clk. The frame
     // starts with the first pulse, so the node takes the request between the two resets or just after them.
@@ -2267,6 +2704,7 @@ module manas_acl_tb;
       end
     end
     note($sformatf("writes across two resets answered: %0d with status 0, %0d with status 1, %0d not at all", answers[0], answers[1], answers[3]));
+    note({"writes across two resets by their last flit: ", row_counts()});
     if (answers[0] == 0 || answers[1] == 0) fail("the two resets never fell on both sides of the request");
   endtask
 
@@ -2278,6 +2716,7 @@ module manas_acl_tb;
     bit [1:0] status;
     ring_frame frame;
     longint acts_before;
+    longint taken_at;
     s = 1;
     make_rules(s, 12, 10, 20);
     x = choose_rule(s);
@@ -2302,9 +2741,11 @@ module manas_acl_tb;
     acts_before = act_count;
     ring_reset(6);
     tag_busy[tag] = 0;
-    // access in the first ring cycle after the two-flop synchronizer lets the node out of reset
-    repeat (2) @(negedge ring_clk);
-    dut_access(0, counter_address(0, s, x), '0, status, data);
+
+    // read in the first ring cycle after the interval, the third edge after the pin's last low sample
+    placed_read(counter_address(0, s, x), ring_last_low + 3, status, data, taken_at);
+    if (taken_at != ring_last_low + 3)
+      fail($sformatf("read after the ring reset sampled at ring edge %0d, expected %0d", taken_at, ring_last_low + 3));
     if (status != 0) fail($sformatf("read after the ring reset answered status %0d", status));
     if (act_count - acts_before < 20) fail("packet traffic stopped during the ring reset");
     traffic(300);
@@ -2328,6 +2769,16 @@ module manas_acl_tb;
     check_register({3'd0, 13'h0});
     traffic(200);
     ring_reset_active = 0;
+
+    // resets of exactly two periods, idle and in traffic
+    drain();
+    ring_reset_minimum(0, 0);
+    ring_reset_minimum(1, 0);
+    default_traffic();
+    traffic(100);
+    ring_reset_minimum(0, 1);
+    ring_reset_minimum(1, 1);
+    traffic(200);
     if (longest_ready_low > 2) fail($sformatf("hdr_ready low for %0d cycles in a row though only the ring was reset", longest_ready_low));
   endtask
 
