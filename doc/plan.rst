@@ -782,7 +782,13 @@ written from the specification.
        windows, every rule's action is checked after each, then a core reset
        clears every flag, and every register is written and read back.
    * - ``idle_windows``
-     - A rule idle over many windows.
+     - A rule idle over many windows. Then a dense rule set: near misses in
+       every field of every stage, crossings of every rule in all four stages
+       at once, every bank queue filled, and a flip queue held at nine
+       messages as the banks are released. Window closes exactly 257 cycles
+       apart with every hit rule flipping, at one header and four updates a
+       cycle, and closes every cycle, which must stop the ingress, both with
+       exact counts.
    * - ``core_reset``
      - Core reset alone in mid-traffic, an access in the first cycle after it,
        a request pending across it, and a threshold write during the reset

@@ -74,11 +74,3 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
-
-# directed tests of a dense rule set: near misses in every field, and crossings of every rule in
-# all four stages at once; the design's bench holds the twelve runs that the design check allows
-[[extra_bench]]
-top = "manas_acl_tb"
-files = ["models/fakeregfile_128x64.sv", "rtl/sync_ff.sv", "rtl/sram_2p_128x64.sv", "rtl/counter_*.sv", "rtl/acl_counter.sv", "rtl/top_*.sv", "rtl/manas_acl.sv", "tb/acl_model.sv", "tb/ring_neighbour.sv", "tb/manas_acl_tb.sv"]
-plusargs = ["+test=dense"]
-timescale = "1ns/1ps"

@@ -61,11 +61,3 @@ reason = "four-phase request, response and core reset handshakes between the hub
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_tag", "u_ring_node.payload", "u_config_hub.response_status", "u_config_hub.response_data", "u_config_hub.response_tag"]
 reason = "request and response words held until the handshake acknowledges them"
-
-# directed tests of a dense rule set: near misses in every field, and crossings of every rule in
-# all four stages at once; the design's bench holds the twelve runs that the design check allows
-[[extra_bench]]
-top = "manas_acl_tb"
-files = ["tb/acl_model.sv", "tb/ring_neighbour.sv", "tb/manas_acl_tb.sv"]
-plusargs = ["+test=dense"]
-timescale = "1ns/1ps"

@@ -2047,7 +2047,7 @@ module manas_acl_tb;
     end
   endtask
 
-  // Rules of the dense run take one 64-rule piece in each stage, a different piece in every stage, so
+  // Dense rules take one 64-rule piece in each stage, a different piece in every stage, so
   // that each bank holds eight rules of every stage. Each rule has an exact key in fields 0 to 3 and
   // rejects one value in one of fields 4 to 9.
   task automatic run_dense();
@@ -2057,6 +2057,13 @@ module manas_acl_tb;
     planned_t p;
     longint close_at;
     bit [31:0] fixed_slot;
+
+    // rules of the run so far leave the stages
+    drain();
+    ticks_off();
+    for (int s = 0; s < STAGES; s++)
+      while (rules.active_list[s].size() > 0) rules.drop_rule(s, rules.active_list[s][0]);
+
     fixed_slot = '0;
     for (int s = 0; s < STAGES; s++)
       for (int f = 0; f < 4; f++) fixed_slot[rules.offset[s][f] / 2] = 1;
@@ -2220,7 +2227,96 @@ module manas_acl_tb;
       drain();
     end
     congested_until = 0;
+    close_rate(dense);
     read_counters(ENTRIES, 0);
+  endtask
+
+  // headers one a cycle, each on the next rule of every stage in turn, with lengths that pass every threshold
+  task automatic plan_round_robin(int lists [STAGES][$], int count, output int skipped);
+    int target [STAGES];
+    planned_t p;
+    skipped = 0;
+    p.valid = 1;
+    for (int k = 0; k < count; k++) begin
+      p.length = 14'(random.range(1000, 16383));
+      for (int s = 0; s < STAGES; s++) target[s] = lists[s][k % lists[s].size()];
+      if (header_for_targets(target, p.header)) plan.push_back(p);
+      else skipped++;
+    end
+  endtask
+
+  // Window closes at the rate limit of the flip queues and above it, with every rule of every stage
+  // flipping in every window.
+  localparam int CLOSE_SPACING = 257;
+  localparam int CLOSE_WINDOWS = 3;
+
+  task automatic close_rate(int lists [STAGES][$]);
+    longint first_close;
+    longint ready_low;
+    longint accepted;
+    longint required;
+    longint ticking;
+    int closes;
+    int skipped;
+    int crossed;
+    real headers_per_cycle;
+    real updates_per_cycle;
+
+    // one close in 257 cycles: the banks never hold
+    drain();
+    set_window(1);
+    crossed = 0;
+    for (int s = 0; s < STAGES; s++) crossed += lists[s].size();
+    ready_low = ready_low_cycles;
+    closes = model.closes.size();
+    ticks_on(CLOSE_SPACING);
+    while (model.closes.size() == closes) @(negedge clk);
+    first_close = model.closes[$];
+    plan_round_robin(lists, (CLOSE_WINDOWS + 1) * CLOSE_SPACING, skipped);
+    if (skipped > 0) fail($sformatf("no header hits the rules of %0d places of the close rate traffic", skipped));
+    measured_packets = 0;
+    measured_updates = 0;
+    measure_start = first_close;
+    measure_length = CLOSE_WINDOWS * CLOSE_SPACING;
+    // the last close leaves a window in which every rule has flipped
+    while (model.closes.size() < closes + CLOSE_WINDOWS + 1) @(negedge clk);
+    tick_mode = 0;
+    play_plan(HEADER_TO_ACTION + 10);
+    headers_per_cycle = real'(measured_packets) / real'(measure_length);
+    updates_per_cycle = real'(measured_updates) / real'(measure_length);
+    note($sformatf("closes %0d cycles apart: %.4f headers and %.4f updates per cycle over %0d windows", CLOSE_SPACING,
+                   headers_per_cycle, updates_per_cycle, CLOSE_WINDOWS));
+    if (ready_low_cycles != ready_low)
+      fail($sformatf("hdr_ready low for %0d cycles with closes %0d cycles apart", ready_low_cycles - ready_low, CLOSE_SPACING));
+    if (measured_packets != measure_length || measured_updates != 4 * measure_length)
+      fail($sformatf("closes %0d cycles apart: %0d headers and %0d updates in %0d cycles", CLOSE_SPACING,
+                     measured_packets, measured_updates, measure_length));
+    measure_start = 64'sh3fff_ffff_ffff;
+    drain();
+    model.flips_settled(cycle);
+    required = model.burst_required;
+    plan_each_stage(100);
+    drain();
+    if (model.burst_required - required < crossed)
+      fail($sformatf("closes %0d cycles apart: %0d of %0d rules were required to burst", CLOSE_SPACING, model.burst_required - required, crossed));
+
+    // a close in every cycle: the flip queues hold the banks and the ingress stops until the ticks end
+    ready_low = ready_low_cycles;
+    accepted = accepted_count;
+    congested_until = cycle + 1000000;
+    ticks_on(1);
+    traffic(TICK_LEAD + 10);
+    plan_round_robin(lists, 2 * CLOSE_SPACING, skipped);
+    if (skipped > 0) fail($sformatf("no header hits the rules of %0d places of the close rate traffic", skipped));
+    ticking = cycle;
+    traffic(CLOSE_SPACING);
+    ticks_off();
+    ticking = cycle - ticking;
+    note($sformatf("a close every cycle: %0d headers in %0d cycles, hdr_ready low %0d cycles", accepted_count - accepted, ticking,
+                   ready_low_cycles - ready_low));
+    if (ready_low_cycles == ready_low) fail("a close in every cycle never stopped the ingress");
+    play_plan(20);
+    verify_flips();
   endtask
 
   task automatic run_idle_windows();
@@ -3101,24 +3197,28 @@ module manas_acl_tb;
     $display("test %s, seed %0d, clk %.3f ns, ring_clk %.3f ns", test, seed, period_ns, ring_period_ns);
 
     start_common();
+    // each run in a fork of its own, so that Verilator makes each a coroutine of its own; with every
+    // run inlined into this process, one C++ function took minutes to compile
     case (test)
-      "workload": run_workload();
-      "same_index": run_same_index();
-      "same_rule": run_same_rule();
-      "bank_stall": run_bank_stall();
-      "install": run_install();
-      "read_race": run_read_race();
-      "burst": run_burst();
-      "idle_windows": run_idle_windows();
-      "dense": run_dense();
-      "flags": run_flags();
-      "core_reset": begin
-        run_core_reset();
-        run_reset_race();
-        run_core_reset_twice();
+      "workload": fork run_workload(); join
+      "same_index": fork run_same_index(); join
+      "same_rule": fork run_same_rule(); join
+      "bank_stall": fork run_bank_stall(); join
+      "install": fork run_install(); join
+      "read_race": fork run_read_race(); join
+      "burst": fork run_burst(); join
+      "idle_windows": begin
+        fork run_idle_windows(); join
+        fork run_dense(); join
       end
-      "ring_reset": run_ring_reset();
-      "ring_chain": run_ring_chain();
+      "flags": fork run_flags(); join
+      "core_reset": begin
+        fork run_core_reset(); join
+        fork run_reset_race(); join
+        fork run_core_reset_twice(); join
+      end
+      "ring_reset": fork run_ring_reset(); join
+      "ring_chain": fork run_ring_chain(); join
       default: fail({"unknown test ", test});
     endcase
     finish_common();
