@@ -23,9 +23,6 @@ if {[llength $srams]} {
   set_timing_derate -late 1.10 -cell_delay $srams
 }
 
-# shift mode holds the scan enable high, which also holds every clock gate open
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
@@ -72,10 +69,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # hold of an asynchronous input is covered by the two-flop synchronizer
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# clk and ring_clk stay asynchronous in shift; the functional crossings keep their bound of one
-# functional clk period, since the chains never cross between the domains
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The register crossings keep their bound of one functional clk period in shift, since the chains
+# never cross between the domains. The scan enable is not among them: the tester drives it and
+# both shift clocks from one timing set, so its clk delay also times the ring node's flops.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# hold across the asynchronous crossing is covered by the synchronizers
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# hold across the asynchronous register crossing is covered by the synchronizers
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -277,8 +277,44 @@ partitions' scan data ports have 700 ps outside. The first or last flop of a
 chain sits near the pin, and the partitions' views show about 200 ps used
 inside, within the 270 ps left.
 
+Shift mode budgets
+------------------
+
 In shift mode every port of both partitions has 4000 ps outside, 40% of the
-10 ns shift period, as the top's own ports do.
+10 ns shift period, as the top's own ports do. ``scan_en`` is the exception.
+It is timed in shift mode alone, where a change between shift and capture must
+reach every scan flop and clock gate within one shift period. The top takes its
+4000 ps port share against ``clk``, which also times its path into the ring
+node's flops, because the tester drives ``scan_en`` and both shift clocks from
+one timing set. The top's own buffer tree then carries ``scan_en`` to the
+partitions' pins. A partition's latest input delay is therefore the port share
+plus that tree to its farthest instance with some margin. Its earliest is 0,
+the lower limit that sign-off allows, although the tree gives at least 243 ps.
+
+.. list-table:: ``scan_en`` in shift mode (ps)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Latest outside
+     - Earliest outside
+     - Top tree, latest at slow and earliest at fast
+   * - ``manas_acl``
+     - 4000
+     - 0
+     - \-
+   * - ``acl_match``
+     - 5300
+     - 0
+     - 1093 (``u_match0``), 243 (``u_match1``)
+   * - ``acl_counter``
+     - 5100
+     - 0
+     - 955, 421
+
+The tree figures come from flat timing in shift mode of the layouts of
+``runs/scan-enable.rst``, as the arrival at the partition pin after the top
+port's own delay.
 
 
 Top ports
@@ -354,6 +390,13 @@ through the pins of ``u_match3``, which leaves about 169 ps against the new
 650 ps budget. ``constraints/acl_match.func.sdc`` and
 ``signoff/acl_match.toml`` carry 650 ps from the layout pass of
 ``runs/closure.rst`` on, which placed and routed every level again with it.
+
+Until release 1.1 both modes held ``scan_en`` by case analysis, at 0 in
+``func`` and at 1 in ``shift``, so no path from it was timed and no view had an
+arc for it. The shift constraints of every level now time it as given in
+`Shift mode budgets`_, so that its tree to the scan flops and clock gates is
+held to one shift period and to the slew and capacitance limits, and the shift
+views carry its arcs. ``func`` still holds it at 0.
 
 Before this revision the scan data ports of both partitions had already
 changed twice. They started at 400 ps outside, as ``scan_en`` has, went to

@@ -5,8 +5,10 @@ The plan was reviewed twice by readers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. The first review found DR-1 to DR-13, and the second,
 made after the architecture changed, found SR-1 to SR-5. A third review, of the
-design as frozen together with its measured power, found AR-1 to AR-4. Every
-fault is fixed in the plan and the interface specification.
+design as frozen together with its measured power, found AR-1 to AR-4. The
+open items of release 1.0 gave RR-1 to RR-4, which changed the specification
+or the constraints for release 1.1. Every fault is fixed in the plan and the
+interface specification.
 
 Testbench runs are named by their ``+test`` argument, and ``crossing_latency`` is
 the assertion on the crossing latency at ``act_*``. Layout runs are named by
@@ -211,6 +213,46 @@ their record under ``runs/``.
      - The table now gives *t* - 4, and the burst run hits a flagged rule with
        the headers accepted at *t* - 5 and *t* - 4.
      - ``burst``
+   * - RR-1
+     - A ring write answered with status 0 around a core reset could read back
+       its own value or the reset value, so a testbench could not tell a
+       correct outcome from a wrong one.
+     - minor
+     - The specification gives the outcome by the ``ring_clk`` edge of the
+       request's last flit against the third edge after the raise. Before
+       it a status-0 write was made ahead of the reset, and from it on the
+       write waits and is made after the reset. A status-1 request before it
+       may have been made, because the hub's response can meet the event.
+     - ``core_reset``, its raced writes, each held to its row
+   * - RR-2
+     - A window length of 1 with a tick every cycle fills a flip queue and
+       holds the banks, and the specification did not say up to which close
+       rate the stated throughput holds.
+     - minor
+     - The specification states that closes at least 257 cycles apart never
+       hold the banks, because a stage makes at most one flip per rule and
+       one close message a window and its queue sends one message a cycle.
+       Above that rate the banks hold, and nothing is lost.
+     - ``idle_windows``, its phases at the bound and above it
+   * - RR-3
+     - Both modes held ``scan_en`` by case analysis, so its tree to the scan
+       flops and clock gates was never timed or held to the slew limits, and
+       no timing view had an arc for it.
+     - serious
+     - The shift constraints of every level time ``scan_en`` against the
+       shift clock, at 4.0 ns at the top and with the top's tree in the
+       partitions' budgets. Each partition takes a buffer at its pin by a
+       routed ECO, which the match partition's port rule and both
+       partitions' hold asked for. The shift views carry the arc.
+     - sign-off slack and electrical in ``shift`` at every level, flat timing
+       in ``shift``, ``runs/scan-enable.rst``
+   * - RR-4
+     - The ``core_reset`` run applied one ``rst_n`` pulse of a single
+       ``clk`` period, below the two periods that the pin asks for.
+     - minor
+     - Every pulse is now at least two periods, a monitor fails any shorter
+       pulse on either pin, and resets of exactly two periods are tested.
+     - ``core_reset``, ``ring_reset``
 
 Two suggestions of the first review were not taken as made. Storing each
 packet's length once in a shared buffer would save about 3,000 flops in the

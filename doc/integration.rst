@@ -319,7 +319,9 @@ register, setup included.
      -
      - 40%
      - 400 ps on ``clk`` and 1.6 ns for chains [11:10] on ``ring_clk``.
-       ``scan_en`` has no arc in ``func``, which holds it at 0.
+       ``scan_en`` has no arc in ``func``, which holds it at 0. In
+       ``shift`` every scan port has 4.0 ns, and ``scan_en`` is timed
+       against ``clk``.
    * - ``rst_n``, ``ring_rst_n``
      - in
      - async
@@ -411,9 +413,18 @@ counted along the chains in the hand-off netlists.
 The chains hold 22,756 flops. They are stitched to at most 225 flops
 (``flow/manas_acl/setup.tcl``), below the limit of 250, which leaves room for
 ECO flops. A load or unload takes 221 shift cycles, the length of the longest
-chain. Both modes hold ``scan_en`` constant by case analysis, so no path from
-it is timed, and it must be settled at the block before the clocks of the new
-mode start. Both resets must be applied after a shift before traffic resumes.
+chain. Both resets must be applied after a shift before traffic resumes.
+
+``func`` holds ``scan_en`` at 0 by case analysis. In ``shift`` it is timed like
+the other scan ports. A change between shift and capture must reach every scan
+flop and clock gate test input within one 10 ns shift period, and the block
+takes 60% of it. The tester side must therefore deliver ``scan_en`` at the pin
+within 4.0 ns of the shift clock's edge at the block's mean register clock
+arrival, and hold it for 0 ns after the edge. The constraints time it against
+``clk``, also into the ring node's flops, because both shift clocks are taken
+to come from the tester's one timing set. Inside, the top's buffer tree
+carries ``scan_en`` to the partitions, whose constraints give it up to 5.3 ns
+(``acl_match``) and 5.1 ns (``acl_counter``) outside.
 
 
 Views
@@ -452,7 +463,7 @@ below. *corner* is ``slow``, ``typical`` or ``fast`` and *mode* is ``func`` or
        arc, because ``func`` holds it by case analysis.
    * - *level*\ ``_``\ *corner*\ ``_shift.lib``
      - Timing view of ``shift``, written in the same way from the ``shift``
-       constraints. ``scan_en`` has no arc, because ``shift`` holds it at 1.
+       constraints, in which ``scan_en`` has setup and hold arcs.
        The library keeps the name of the ``func`` view of the corner, so a
        session reads one mode at a time.
    * - *level*\ ``.v``
@@ -531,8 +542,9 @@ no other view carries a date. Logs and intermediate files are kept in
 the columns below. It is written last. ``make handoff`` fails and writes no
 manifest when a file is missing, empty or not part of the hand-off, when a GDS
 carries a time stamp, when the pins of a level's abstract or timing views
-differ from the ports of its netlist, when a port other than ``scan_en`` has no
-arc, or when the checkout moved to another commit during the build.
+differ from the ports of its netlist, when a port has no arc (``scan_en`` in
+the ``func`` views aside), or when the checkout moved to another commit during
+the build.
 
 .. list-table::
    :header-rows: 1
@@ -568,4 +580,3 @@ release bars, and left these items open or thin:
 - The latest ``clk`` arrival in flat timing is 587.0 ps with the 5% late
   derate in ``func`` at the slow corner, against 595 ps, after the ECO of
   ``runs/manas_acl-insertion.rst``.
-- ``scan_en`` has no arc in the timing views of either mode.

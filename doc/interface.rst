@@ -1041,7 +1041,11 @@ Scan
 ----
 
 ``scan_en`` high shifts every chain, and the functional state is lost. A core
-reset and a ring reset must follow a shift before traffic resumes. Chains are
+reset and a ring reset must follow a shift before traffic resumes. In shift
+both clocks run at 10 ns from one tester timing set, and ``scan_en`` is timed
+like the scan data. It may change from a rising edge of the shift clocks up to
+4.0 ns after it, and is settled at every scan flop and clock gate by the next
+edge. Chains are
 numbered on ``scan_in`` and ``scan_out`` as follows.
 
 .. list-table:: Scan chains of ``manas_acl``

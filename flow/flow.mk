@@ -76,6 +76,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 flow-place: $(foreach level,$(FLOW_LEVELS),$(level)-place)
 flow-check-floorplan: $(foreach level,$(FLOW_LEVELS),$(level)-check-floorplan)
 
+# levels with the scan enable ECO on the routed database, between routing and fill
+ROUTED_ECO_LEVELS ?= acl_match acl_counter
+
 # Past placement every stage times the slow and fast corners together, from a copy of the
 # constraints in which the scan enable is free, so that hold repair also covers the shift paths.
 # Sign-off holds scan_en by case analysis in both modes, so its own paths are left untimed.
@@ -87,7 +90,8 @@ $(FLOW_BUILD)/$(1)/flow.sdc: $$(SDC_$(1))
 $(call flow_stage,$(1),4_cts,$(FLOW_BUILD)/$(1)/3_place.odb,flow/$(1)/clock.tcl,flow/lib/clock.tcl,$(FLOW_BUILD)/$(1)/flow.sdc)
 $(call flow_stage,$(1),5_1_grt,$(FLOW_BUILD)/$(1)/4_cts.odb,flow/lib/global_route.tcl,,$(FLOW_BUILD)/$(1)/flow.sdc)
 $(call flow_stage,$(1),5_2_drt,$(FLOW_BUILD)/$(1)/5_1_grt.odb,flow/lib/detail_route.tcl,,$(FLOW_BUILD)/$(1)/flow.sdc)
-$(call flow_stage,$(1),5_3_fill,$(FLOW_BUILD)/$(1)/5_2_drt.odb,flow/lib/fill.tcl)
+$(if $(filter $(1),$(ROUTED_ECO_LEVELS)),$(call flow_stage,$(1),5_2_eco,$(FLOW_BUILD)/$(1)/5_2_drt.odb,flow/lib/scan_enable_eco.tcl,flow/lib/clock.tcl,$(FLOW_BUILD)/$(1)/flow.sdc))
+$(call flow_stage,$(1),5_3_fill,$(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(ROUTED_ECO_LEVELS)),5_2_eco,5_2_drt).odb,flow/lib/fill.tcl)
 $(call flow_stage,$(1),6_final,$(FLOW_BUILD)/$(1)/5_3_fill.odb,flow/lib/final.tcl,flow/lib/clock.tcl,$(FLOW_BUILD)/$(1)/flow.sdc)
 
 $(FLOW_BUILD)/$(1)/6_final.v $(FLOW_BUILD)/$(1)/6_final.spef $(FLOW_BUILD)/$(1)/6_final.def: $(FLOW_BUILD)/$(1)/6_final.odb

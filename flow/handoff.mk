@@ -5,8 +5,8 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_INSTANCES = u_match0 u_match1 u_match2 u_match3
 
-# Both modes hold scan_en by case analysis, so no timing view has an arc on it.
-HANDOFF_UNTIMED = scan_en
+# func holds scan_en at 0 by case analysis, so only the shift views have an arc on it.
+HANDOFF_UNTIMED = func:scan_en
 
 # extraction rules of each corner; the kit has one set, which serves all three
 RC_RULES_slow ?= $(PLATFORM_DIR)/rcx_patterns.rules

@@ -148,14 +148,15 @@ def check_views(root, level, corners, modes, untimed):
         errors.append(f"{level}.lef: pins differ from the netlist's ports, missing {sorted(ports - pins)[:5]}, "
                       f"extra {sorted(pins - ports)[:5]}")
 
-    for name in [liberty_name(level, corner, mode) for mode in modes for corner in corners]:
+    for mode, corner in [(mode, corner) for mode in modes for corner in corners]:
+        name = liberty_name(level, corner, mode)
         cells, arcs = liberty_pins(os.path.join(root, level, name))
         if cells != [level]:
             errors.append(f"{name}: cells {cells}, expected {level} alone")
         if set(arcs) != ports:
             errors.append(f"{name}: pins differ from the netlist's ports, missing {sorted(ports - set(arcs))[:5]}, "
                           f"extra {sorted(set(arcs) - ports)[:5]}")
-        bare = sorted(pin for pin, count in arcs.items() if count == 0 and pin not in untimed)
+        bare = sorted(pin for pin, count in arcs.items() if count == 0 and (mode, pin) not in untimed)
         if bare:
             errors.append(f"{name}: {len(bare)} pins without a timing arc, {bare[:5]}")
     return errors
@@ -169,13 +170,20 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--instances", nargs="*", default=[])
-    parser.add_argument("--untimed", nargs="*", default=[], help="ports that may have no timing arc")
+    parser.add_argument("--untimed", nargs="*", default=[], help="MODE:PORT, a port that may have no timing arc in a mode")
     parser.add_argument("--start-commit", help="commit at the start of the build")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     if os.path.exists(args.out):
         os.remove(args.out)
+
+    untimed = set()
+    for entry in args.untimed:
+        mode, _, pin = entry.partition(":")
+        if not pin or mode not in args.modes:
+            parser.error(f"--untimed {entry}: expected MODE:PORT with a mode of --modes")
+        untimed.add((mode, pin))
 
     files = expected_files(args.levels, args.top, args.corners, args.modes, args.instances)
     errors = []
@@ -201,7 +209,7 @@ def main():
                 if problem:
                     errors.append(f"{path}: {problem}")
         for level in args.levels:
-            errors += check_views(args.dir, level, args.corners, args.modes, set(args.untimed))
+            errors += check_views(args.dir, level, args.corners, args.modes, untimed)
 
     head, dirty = source_commit()
     commit = f"{head}{dirty}"

@@ -122,6 +122,28 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 puts "eco: $added delay cells"
 
+# Setup at the slow corner by cell sizes alone, so that no delay cell goes. On the scan enable
+# rebuild of the partitions a port path through the flow's own hold buffers missed by 0.6 ps at
+# sign-off, and its hold had 88 ps in hand at the fast corner.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $eco_setup_margin -sequence size -skip_pin_swap -skip_gate_cloning
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+}
+puts "eco: [llength $resized] cells resized"
+
 # only the new and the resized cells move
 set locked {}
 foreach inst [$block getInsts] {

@@ -142,6 +142,7 @@ set hold_margin 10.0
 set eco_delay_buffer BUFx2_ASAP7_75t_R
 set eco_setup_reserve 60.0
 set eco_rounds 4
+set eco_setup_margin 10.0
 
 # global route, and the margins of its repair
 set route_adjustment 0.25
