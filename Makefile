@@ -71,9 +71,11 @@ signoff-early: $(addprefix signoff-early-,$(LEVELS))
 PARTITION_VIEWS = $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef $(foreach corner,slow typical fast,build/$(part)/$(part)_$(corner).lib))
 signoff-early-manas_acl: $(PARTITION_VIEWS)
 
+# the source checks run beside it in continuous integration, so it must not take every core
+SIGNOFF_EARLY_JOBS ?= 4
 $(addprefix signoff-early-,$(LEVELS)): signoff-early-%: FORCE
 	$(MAKE) $(EARLY_$*)
-	signoff run signoff/$*.toml --early $(EARLY_$*)
+	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_EARLY_JOBS)
 
 # continuous integration: the flow of the main partition through placement, its placed netlist
 # proved equal to the rtl, and early sign-off of every level
