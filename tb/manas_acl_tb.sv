@@ -2212,13 +2212,19 @@ module manas_acl_tb;
       for (int k = 0; k < 10; k++) plan_rules(filler, '{dense[filler][(5 * k + b) % dense[filler].size()]}, 1500);
       play_plan(20);
       p.length = 14'(random.range(64, 1500));
+      // some sets of four targets have no header, as a lower rule of a stage also matches, so another set is drawn
       for (int k = 0; k < 24; k++) begin
-        for (int s = 0; s < STAGES; s++) begin
-          int on_bank [$];
-          foreach (dense[s][i]) if (bank_of(s, dense[s][i]) == b) on_bank.push_back(dense[s][i]);
-          target[s] = on_bank[random.range(0, on_bank.size() - 1)];
+        bit found;
+        found = 0;
+        for (int draw = 0; draw < 20 && !found; draw++) begin
+          for (int s = 0; s < STAGES; s++) begin
+            int on_bank [$];
+            foreach (dense[s][i]) if (bank_of(s, dense[s][i]) == b) on_bank.push_back(dense[s][i]);
+            target[s] = on_bank[random.range(0, on_bank.size() - 1)];
+          end
+          found = header_for_targets(target, p.header);
         end
-        if (header_for_targets(target, p.header)) plan.push_back(p);
+        if (found) plan.push_back(p);
         else fail($sformatf("no header hits rules %0d, %0d, %0d and %0d of bank %0d", target[0], target[1], target[2], target[3], b));
       end
       // the hold lasts while every cycle closes a window, so the ticks stop before the plan can drain
@@ -2238,9 +2244,15 @@ module manas_acl_tb;
     skipped = 0;
     p.valid = 1;
     for (int k = 0; k < count; k++) begin
+      bit found;
       p.length = 14'(random.range(1000, 16383));
-      for (int s = 0; s < STAGES; s++) target[s] = lists[s][k % lists[s].size()];
-      if (header_for_targets(target, p.header)) plan.push_back(p);
+      // a set of four targets without a header is replaced by one with the later stages moved along
+      found = 0;
+      for (int shift = 0; shift < 8 && !found; shift++) begin
+        for (int s = 0; s < STAGES; s++) target[s] = lists[s][(k + shift * s) % lists[s].size()];
+        found = header_for_targets(target, p.header);
+      end
+      if (found) plan.push_back(p);
       else skipped++;
     end
   endtask
