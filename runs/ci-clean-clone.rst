@@ -67,3 +67,44 @@ The match partition's mutants were now the longest step, so the jobs were
 shared out again as 5 for the top, 5 for the match partition and 4 for the
 counter. That share has not been timed, and the 20 minutes aimed at were not
 reached in either run; both ran on a loaded machine.
+
+
+Third run, with the bench built in parts
+----------------------------------------
+
+Run: ``HOME= bash .ci/run`` in a fresh clone of commit ``c3532ff`` with an
+empty ``build/``, alone on the machine. It passed (exit 0) in 10 minutes
+48 seconds (648 s).
+
+Two changes brought it under the 20 minutes aimed at. Every bench run now
+runs in a fork of its own. Before, the simulator inlined all twelve runs into
+one process, whose one C++ function of about 92,600 lines took some 260 s of a
+268 s compile at ``-O1``, and each level builds the bench five times (bench,
+two for coverage, two for mutants). Each build now takes about 50 s. Early
+sign-off also runs with 4 jobs instead of every core, beside the source
+checks. The ``dense`` run left with the extra bench, so every check runs the
+twelve design runs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - bench done
+     - coverage done
+     - mutants done
+   * - ``manas_acl``, 5 jobs
+     - 149 s
+     - 152 s
+     - 477 s
+   * - ``acl_counter``, 4 jobs
+     - 224 s
+     - 230 s
+     - 477 s
+   * - ``acl_match``, 5 jobs
+     - 144 s
+     - 149 s
+     - 577 s
+
+Mutants in this run, from the twelve design runs alone: match 27 of 30 and
+control 18 of 20, counter 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20.
