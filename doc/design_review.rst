@@ -223,6 +223,7 @@ their record under ``runs/``.
        it a status-0 write was made ahead of the reset, and from it on the
        write waits and is made after the reset. A status-1 request before it
        may have been made, because the hub's response can meet the event.
+       The edge at which each domain takes its reset is given exactly.
      - ``core_reset``, its raced writes, each held to its row
    * - RR-2
      - A window length of 1 with a tick every cycle fills a flip queue and

@@ -574,9 +574,10 @@ the build.
 Open items
 ----------
 
-The release run (``runs/release.rst``) passed sign-off at every level with the
-release bars, and left these items open or thin:
+The release run of release 1.1 (``runs/release.rst``) passed sign-off at every
+level with the release bars, and left these items thin:
 
-- The latest ``clk`` arrival in flat timing is 587.0 ps with the 5% late
-  derate in ``func`` at the slow corner, against 595 ps, after the ECO of
-  ``runs/manas_acl-insertion.rst``.
+- The latest ``clk`` arrival in flat timing is 588.0 ps with the 5% late
+  derate in ``func`` at the slow corner, against 595 ps.
+- The top's hold slack at sign-off is +4.5 ps, and the counter's setup slack
+  is +3.9 ps on scan input paths.

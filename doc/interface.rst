@@ -876,10 +876,12 @@ Resets
 ------
 
 The design has two reset domains. Each reset pin reaches only its own
-synchronizer. The synchronized reset reaches the top's registers two rising
-edges of the domain's clock after the pin changes, and each partition's
-registers one registered stage later. A domain's reset interval is the span of
-cycles in which its registers are held at their reset values. Each pin must be
+two-flop synchronizer. In the ``ring_clk`` domain the registers take the
+synchronized reset at the third rising edge after the pin changes. In the
+``clk`` domain it is registered once more for the top and for each partition,
+so the registers take it at the fourth rising edge after the pin changes. The
+synchronizer may add one edge to each figure. A domain's reset interval is the
+span of cycles in which its registers are held at their reset values. Each pin must be
 held low for at least two periods of its clock.
 
 A core reset clears every register in the ``clk`` domain apart from the core

@@ -302,6 +302,69 @@ extraction.
      - \-
      - \-
      - \-
+   * - ``scan-enable``
+     - match
+     - sign-off timing, ``func`` and ``shift``
+     - +66.8
+     - 0
+     - +9.1
+     - 783
+     - 0
+     - 17,916
+   * - ``scan-enable``
+     - counter
+     - sign-off timing, ``func`` and ``shift``
+     - +3.9
+     - 0
+     - +8.5
+     - 57
+     - 0
+     - 13,622
+   * - ``scan-enable``
+     - top
+     - sign-off timing, ``func`` and ``shift``
+     - +26.2
+     - 0
+     - +4.5
+     - 9
+     - 0
+     - 163,705
+   * - ``ci-clean-clone``
+     - all
+     - source checks, third run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``release``
+     - match
+     - sign-off, release bars, ``9f949ae``
+     - +66.8
+     - 0
+     - +9.1
+     - 783
+     - 0
+     - 17,916
+   * - ``release``
+     - counter
+     - sign-off, release bars, ``9f949ae``
+     - +3.9
+     - 0
+     - +8.5
+     - 57
+     - 0
+     - 13,622
+   * - ``release``
+     - top
+     - sign-off, release bars, ``9f949ae``
+     - +26.2
+     - 0
+     - +4.5
+     - 9
+     - 0
+     - 163,705
 
 The top's area includes its partitions' outlines. Flat timing across the
 hierarchy is recorded in ``manas_acl-eco``, ``closure`` and, for the release

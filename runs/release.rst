@@ -1,5 +1,95 @@
-Release 1.0, make signoff with the release bars
+Release 1.1, make signoff with the release bars
 ===============================================
+
+Run: a clone of commit ``9f949ae`` with an empty ``build/``, ``make -j 2
+THREADS=4 SIGNOFF_JOBS=8 signoff SIGNOFF_ARGS=--release``, from 17:14 to
+18:35 (1 h 21 min), exit 0. The rebuild from RTL to GDS and views took
+about 3 minutes, the three whole runs about 15, 19 and 28 minutes, and ``make
+check-own`` 16 minutes. In the same checkout ``make handoff`` then wrote 84
+files in 18 minutes, and its six flat runs and its manifest passed::
+
+    PASS manifest: 84 files, commit 9f949ae1d0aea41dc013eb74ab8398a0377ba6c8, build/handoff/manifest.tsv
+
+The clone lay outside the folder that holds the specification's lock, so
+sign-off reported its lock check as not applicable. ``signoff lock`` in the
+working checkout, whose limit files are those of ``9f949ae``, gave ``LOCK
+PASS``. The figures of every level lie within 2% of ``runs/signoff.csv``,
+which a whole run of its own with ``--record`` renewed before this one
+(``9f949ae``).
+
+Release 1.1 changes the testbench, the specification, the shift constraints
+and the layouts, but not the RTL:
+
+- the ``dense`` phases moved into the ``idle_windows`` run, so the twelve
+  design runs catch every mutant that the extra bench caught, and the extra
+  bench is gone;
+- every reset pulse of the bench lasts at least two periods of its clock, and
+  resets of exactly two periods are tested, idle and in traffic;
+- the specification gives the outcome of a request around a core reset and
+  the close rate up to which the throughput holds, and the bench checks both
+  exactly (RR-1, RR-2 in ``doc/design_review.rst``);
+- ``scan_en`` is timed in ``shift`` at every level, with a routed ECO buffer
+  at each partition's pin and the top placed and routed again on the new
+  partition views (``runs/scan-enable.rst``);
+- every bench run runs in a fork of its own, which cut CI to 10 minutes
+  48 seconds (``runs/ci-clean-clone.rst``).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Level
+     - Verdict
+     - Report line
+   * - ``acl_match``
+     - SIGNOFF PASS
+     - ``SIGNOFF PASS acl_match: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+   * - ``acl_counter``
+     - SIGNOFF PASS
+     - ``SIGNOFF PASS acl_counter: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+   * - ``manas_acl``
+     - SIGNOFF PASS
+     - ``SIGNOFF PASS manas_acl: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults``
+   * - ``make check-own``
+     - pass
+     - scan, four-state, SLVT and flat timing in all six contexts
+
+Mutants
+-------
+
+Only the design's twelve bench runs count, with the release bars and now
+without an extra bench: match 27 of 30 and control 18 of 20, counter 29 of 30
+and 20 of 20, top 30 of 30 and 19 of 20. The RTL is that of release 1.0, so the
+draw is the same, and the survivors are match 25, 29, 30 and control 104 and
+107, counter 8 and top control 95. Their arguments under release 1.0 below
+were read again against this draw and this bench and still hold. The argument
+for match control 107 rests on a reset interval of at least two cycles, which
+every reset of the bench now keeps.
+
+What failed or went unchecked
+-----------------------------
+
+- The whole run with ``--record`` before this one failed ``gatesim`` at
+  ``acl_match``, and with it ``levels`` at the top: from random starts (seeds
+  2 and 3) the ``idle_windows`` run drew a set of four target rules with no
+  header. The bench now draws another set, and ran from seeds 1 to 8 and from
+  all ones before this run.
+- Figures that rest on the SRAMs' typical-only views are estimates, as
+  sign-off notes.
+- After ``9f949ae`` the Resets section of the interface specification was
+  corrected to give the edge at which each domain takes its reset: the fourth
+  ``clk`` edge after the pin changes, which the outcome table and the bench
+  already used, and the third ``ring_clk`` edge. Its old text gave two edges
+  for both. No RTL, bench, constraint or script changed.
+
+
+Release 1.0, make signoff with the release bars
+-----------------------------------------------
+
+The record of release 1.0 is kept as it was written.
 
 Run: a detached checkout of commit ``13252c9`` with an empty ``build/``,
 ``make -j 2 THREADS=4 SIGNOFF_JOBS=8 signoff SIGNOFF_ARGS=--release``, from
@@ -18,7 +108,7 @@ insertion ECO was made. Commit ``13252c9`` differs from ``a9a147c`` in the
 hand-off's shift views and one phase of the ``dense`` run.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +150,7 @@ Its drop items in ``report.json``::
     0.82329 % (at most 1.5), 5.76 mV at clkbuf_leaf_6_clk_registers_west (15.768, 286.2)
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +253,7 @@ the constraints' 5% late derate, at a queue flop of ``u_counter`` in ``func``
 and at a flop of ``u_match3`` in ``shift`` at the slow corner.
 
 Mutants
--------
+~~~~~~~
 
 Each level's mutants are drawn from its own RTL and caught by the top's
 testbench. Outside a release the ``dense`` run counts too, as an extra bench
@@ -254,7 +344,7 @@ agrees with the argument but proves nothing.
    meets a busy handshake in either design.
 
 Earlier runs toward the release
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``0677ad0``, ``make signoff`` from a clean checkout, 2 h 35 min
    ``make -j 2 THREADS=4 SIGNOFF_JOBS=8 signoff SIGNOFF_ARGS=--record``, with
@@ -289,7 +379,7 @@ Earlier runs toward the release
    every level against ``runs/signoff.csv``.
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Under the release bars the design's own bench leaves counter mutants 0, 5
   and control 107 and the top's 20 and 28 to the ``dense`` run, which stands
