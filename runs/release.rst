@@ -13,7 +13,18 @@ files in 18 minutes, and its six flat runs and its manifest passed::
 The clone lay outside the folder that holds the specification's lock, so
 sign-off reported its lock check as not applicable. ``signoff lock`` in the
 working checkout, whose limit files are those of ``9f949ae``, gave ``LOCK
-PASS``. The figures of every level lie within 2% of ``runs/signoff.csv``,
+PASS``. The run was therefore repeated the same way from a second clone of
+``9f949ae`` beside the lock, from 19:51 to 21:09 (1 h 18 min), exit 0. There
+the lock check was applied and passed at every level, and all other verdicts
+and figures were as below::
+
+    SIGNOFF PASS acl_match: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS acl_counter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS manas_acl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its DEF and GDS are the same bytes as those of the first clone at every
+level, ``make check-own`` passed with the same flat insertion (588.0 ps), and
+``make handoff`` in that checkout passed its manifest (84 files, 11 minutes). The figures of every level lie within 2% of ``runs/signoff.csv``,
 which a whole run of its own with ``--record`` renewed before this one
 (``9f949ae``).
 
