@@ -7,7 +7,9 @@ the faults they could show. The first review found DR-1 to DR-13, and the second
 made after the architecture changed, found SR-1 to SR-5. A third review, of the
 design as frozen together with its measured power, found AR-1 to AR-4. The
 open items of release 1.0 gave RR-1 to RR-4, which changed the specification
-or the constraints for release 1.1. Every fault is fixed in the plan and the
+or the constraints for release 1.1. The clock gates that release 1.2 puts on
+every SRAM port were reviewed in the same way, from the requirements and the
+plan alone, and gave CG-1 to CG-4. Every fault is fixed in the plan and the
 interface specification.
 
 Testbench runs are named by their ``+test`` argument, and ``crossing_latency`` is
@@ -254,6 +256,44 @@ their record under ``runs/``.
      - Every pulse is now at least two periods, a monitor fails any shorter
        pulse on either pin, and resets of exactly two periods are tested.
      - ``core_reset``, ``ring_reset``
+   * - CG-1
+     - The plan opened a register file's write clock only for a result of the
+       bank's result register and did not say that the reset walk writes
+       through it. Had the walk's clears bypassed that register, the write
+       clocks would stay shut for the whole walk, and a counter read after a
+       core reset would return the old count.
+     - serious
+     - The walk's clears pass the bank issue, compute and result registers
+       like any update and set the result register's valid bit, which is the
+       write port's gate enable. The plan's table now says so.
+     - ``core_reset``, its burst word read in the first cycle after the reset
+       and its exact counts after traffic, on RTL and netlists
+   * - CG-2
+     - The gates are faster than the leaf buffers that they replace in the
+       match partition, by 14 ps at the slow corner, so the SRAMs are clocked
+       earlier and their input paths lose setup. The plan claimed that the
+       lead was unchanged, and gave no new lead for the counter.
+     - minor
+     - The plan gives each gate's delay beside the old leaf's, keeps the rule
+       that hangs each gate where 10 ps of hold remain at its SRAM's inputs,
+       and the routed leads of both partitions are recorded before and after.
+     - sign-off slack of both partitions, flat hold at every SRAM input,
+       ``runs/power.rst``
+   * - CG-3
+     - The window of a gate's enable was given as the cycle less the lead. The
+       gate's clock pin comes earlier than the SRAM pin by the gate's own
+       delay too, up to about 155 ps in all at the slow corner.
+     - minor
+     - Corrected in the plan. The enables come straight from registers, so
+       the paths keep about 700 ps.
+     - sign-off slack, which times every gate enable
+   * - CG-4
+     - The counter's power breakdown left 2.2 mW unassigned, and the share of
+       the ungated register groups was given against the old total.
+     - minor
+     - The breakdown names the register files' leakage and the clock gates,
+       and the share is given against the power after the change.
+     - ``runs/power.rst``
 
 Two suggestions of the first review were not taken as made. Storing each
 packet's length once in a shared buffer would save about 3,000 flops in the

@@ -411,20 +411,39 @@ which gives a lead of about 85 ps at the slow corner. The read paths gain those
 85 ps, and the address and data paths into the SRAMs, which start at registers
 beside them, lose them. The counter's SRAMs get the same lead.
 
-In layout each SRAM clock pin is taken off the register tree before the tree is
-built and given its own buffer, hung where the lead leaves 10 ps of hold at the
-fast corner. The launch paths came out at about 55 ps, not 28 ps, so in the
+Every SRAM port is clocked through its own clock gate in the SRAM wrapper,
+enabled only in cycles that access that port (Power). The gate stands at the
+SRAM clock pin and is the leaf of that clock. In layout each gate is taken off
+the register tree before the tree is built and hung where the lead leaves 10 ps
+of hold at the fast corner. The launch paths came out at about 55 ps, not 28 ps, so in the
 match partition the SRAMs hang on level 2 of the four-level tree, a lead of 20
 to 57 ps at the slow corner (``runs/partitions-route.rst``). The counter's
 register files stand at the east and west ends, far from the clock pin, so the
 counter's clock pin sits near the middle of its north edge and each end has its
-own buffered branch from the port, with one SLVT leaf buffer per register file.
-Its lead is 97 to 105 ps at the slow corner and 52 to 58 ps at the fast one, and
-the register insertion is 253 ps (``runs/partitions-fixes.rst``).
+own buffered branch from the port, which ends at the clock gates of that end's
+register files. With an SLVT leaf buffer per register file the lead was 97 to
+105 ps at the slow corner and 52 to 58 ps at the fast one, and the register
+insertion 253 ps (``runs/partitions-fixes.rst``).
+
+The gate is sized to drive one SRAM pin of 25 fF about as fast as the leaf
+buffer that it replaced, and the register tree does not change. In the match
+partition an SLVT ``ICGx4`` drives the pin in 50 ps at the slow corner and
+28 ps at the fast one, where the RVT ``BUFx8`` leaf took 64 and 36 ps, so the
+SRAMs are clocked up to 14 ps earlier. Each gate is still hung on the level of
+the tree that leaves 10 ps of hold at its SRAM's inputs, and the address and
+data paths into the SRAMs, which have over 60 ps of setup to spare, give up the
+difference. A register file has a gate on each port, 16 at each end of the
+counter, so the branch end drives twice as many clock inputs as before. An
+SLVT ``ICGx5`` (2.1 fF of clock input, 47 ps at the slow corner, where the
+SLVT ``BUFx16f`` leaf took 38 ps on two pins) keeps that load near the old
+one. The larger gates switch faster but have three times its input
+capacitance, which delayed the branch and cost the counter 30 ps of lead at
+the slow corner in a trial build. The routed leads are given in
+``runs/power.rst`` beside those of release 1.1.
 
 Clock gates, always through ``clock_gate`` with ``scan_en`` as test enable,
-serve the staging and configuration registers, the rule-enable and burst-flag
-registers, and the queue storage.
+serve every SRAM port, the staging and configuration registers, the rule-enable
+and burst-flag registers, and the queue storage.
 
 
 Resets and modes
@@ -711,6 +730,75 @@ partition, and its region sets the top's grid. M8 and M9 are 2 um wide over
 the whole top, the kit's widest, with M9 every 10 um and M8 every 20 um
 (``runs/manas_acl-ir.rst``). The measured power and drop are given in the
 integration notes (Power).
+
+The kit's SRAM views charge 1.345 pJ on every rising and every falling edge of
+a clock pin, whatever the enables, so an SRAM clock pin that runs every cycle
+draws 2.7 mW at 1.0 GHz. Release 1.1 clocked all 60 SRAMs in every cycle. Of
+the counter's 129.9 mW under the workload, 86.1 mW were the clock pins of its
+16 register files, with two each, against 2.1 mW of register file leakage,
+5.5 mW of registers, 3.7 mW of clock tree and clock gates, 0.6 mW of logic and
+the 32 mW that sign-off adds for the register files as a fixed figure. A match partition's 65.9 mW held 29.6 mW of SRAM clock pins
+(``runs/power.rst``). These figures rest on the kit's abstract SRAM views and
+are estimates.
+
+Each SRAM port is therefore clocked through a clock gate in its wrapper, with
+the register that already drives the port's enable pin as the gate's enable.
+
+.. list-table:: SRAM clock gates
+   :header-rows: 1
+   :widths: 26 10 30 34
+
+   * - SRAM
+     - Pin
+     - Gate enable
+     - Loaded by
+   * - field SRAMs, 10 in each match partition
+     - ``clk``
+     - a header or a write to that field
+     - key register, cycle 3, the cycle before the read
+   * - action SRAM
+     - ``clk``
+     - a hit or a configuration access
+     - winner register, cycle 7
+   * - counter and burst-state register files, 2 in each bank
+     - ``rclk``
+     - an entry in the bank issue register
+     - bank issue register, U2
+   * - the same
+     - ``wclk``
+     - a result to write, an update's or the reset walk's
+     - result register, U4
+
+An SRAM therefore sees exactly the edges at which its enable was high, which
+are the only edges at which it reads or writes, and no cycle or result changes.
+The reset walk's clears pass the bank issue, compute and result registers like
+any update, so they open the write clock too. A gate's enable is timed like any
+other path. It leaves its register at the register insertion and is captured at
+the gate's clock pin, which comes the SRAM lead and the gate's own delay
+earlier, at most about 155 ps at the slow corner. The enable therefore has the
+cycle less that and the gate's setup, through no logic. Hold at the gate's
+enable gains the same time. Hold at the SRAM inputs keeps its rule (Clocks), with
+the gate's delay now inside the lead. In ``shift`` the gates' test enable
+``scan_en`` opens them, so every SRAM clock runs as before. No flip-flop stands
+behind the new gates, so the scan chains do not change.
+
+While packets flow at one a cycle, each bank takes 0.5 updates a cycle, so each
+register file port runs in half of the cycles, and the match SRAMs are read by
+every packet. In every other cycle the SRAM clocks stop: between packets, while
+rules are installed over the ring, and with no header and no ring traffic at
+all. Sign-off's workload figure is the average over the testbench's whole
+workload run, 64,681 cycles in which the rules are installed and then 4,232
+packets pass at one a cycle, so most of its SRAM clock power goes.
+
+Register groups and wide data were weighed against the same breakdown. The
+bank's updated flags, its write-in-progress registers and the read-modify-write
+result registers load in every cycle and draw 1.2, 1.2 and 1.5 mW. Gating them
+would save under 2 mW, about 2% of the counter after the SRAM gates, and would
+put gated branches into
+the paths around the read-modify-write loop, which has the least setup margin of
+the design, so they are left ungated. Logic draws 0.6 mW in the counter and
+1.1 mW in a match partition under the workload, so holding data still in
+invalid slots cannot pay either.
 
 
 Constraints
