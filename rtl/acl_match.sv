@@ -96,6 +96,7 @@ module acl_match
 
   match_field_array u_fields (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (key_enable),
     .write      (key_write),
     .address    (key),
@@ -126,6 +127,7 @@ module acl_match
   match_action u_action (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .slot_valid       (slot_valid),
     .winner_hit       (winner_hit),
     .winner_index     (winner_index),

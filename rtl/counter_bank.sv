@@ -137,6 +137,7 @@ module counter_bank
   // counter and burst-state arrays
   sram_2p_128x64 u_counter_ram (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (issue_valid),
     .read_addr    (issue_entry),
     .read_data    (read_counter),
@@ -147,6 +148,7 @@ module counter_bank
 
   sram_2p_128x64 u_burst_ram (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (issue_valid),
     .read_addr    (issue_entry),
     .read_data    (read_burst),

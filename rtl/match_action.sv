@@ -3,6 +3,7 @@ module match_action
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      slot_valid,
   input  logic                      winner_hit,
   input  logic [INDEX_BITS-1:0]     winner_index,
@@ -56,12 +57,13 @@ module match_action
   end
 
   sram_256x64 u_sram (
-    .clk   (clk),
-    .ce    (sram_enable),
-    .we    (sram_write),
-    .addr  (lookup_index),
-    .wdata (access_data),
-    .rdata (action_word)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (sram_enable),
+    .we          (sram_write),
+    .addr        (lookup_index),
+    .wdata       (access_data),
+    .rdata       (action_word)
   );
 
   assign access_read_data = action_word;
