@@ -90,7 +90,7 @@ $(FLOW_BUILD)/$(1)/flow.sdc: $$(SDC_$(1))
 $(call flow_stage,$(1),4_cts,$(FLOW_BUILD)/$(1)/3_place.odb,flow/$(1)/clock.tcl,flow/lib/clock.tcl,$(FLOW_BUILD)/$(1)/flow.sdc)
 $(call flow_stage,$(1),5_1_grt,$(FLOW_BUILD)/$(1)/4_cts.odb,flow/lib/global_route.tcl,,$(FLOW_BUILD)/$(1)/flow.sdc)
 $(call flow_stage,$(1),5_2_drt,$(FLOW_BUILD)/$(1)/5_1_grt.odb,flow/lib/detail_route.tcl,,$(FLOW_BUILD)/$(1)/flow.sdc)
-$(if $(filter $(1),$(ROUTED_ECO_LEVELS)),$(call flow_stage,$(1),5_2_eco,$(FLOW_BUILD)/$(1)/5_2_drt.odb,flow/lib/scan_enable_eco.tcl,flow/lib/clock.tcl,$(FLOW_BUILD)/$(1)/flow.sdc))
+$(if $(filter $(1),$(ROUTED_ECO_LEVELS)),$(call flow_stage,$(1),5_2_eco,$(FLOW_BUILD)/$(1)/5_2_drt.odb,flow/lib/routed_eco.tcl,flow/lib/clock.tcl,$(FLOW_BUILD)/$(1)/flow.sdc))
 $(call flow_stage,$(1),5_3_fill,$(FLOW_BUILD)/$(1)/$(if $(filter $(1),$(ROUTED_ECO_LEVELS)),5_2_eco,5_2_drt).odb,flow/lib/fill.tcl)
 $(call flow_stage,$(1),6_final,$(FLOW_BUILD)/$(1)/5_3_fill.odb,flow/lib/final.tcl,flow/lib/clock.tcl,$(FLOW_BUILD)/$(1)/flow.sdc)
 

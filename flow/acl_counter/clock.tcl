@@ -4,9 +4,9 @@ source $flow_dir/acl_counter/setup.tcl
 load_stage_corners {slow fast}
 read_constraints
 
-# register file clock pins wait off the net while the register tree is built
+# register file clock gates wait off the net while the register tree is built
 set clock_net [clock_port_net clk]
-set sram_clock_pins [detach_macro_clocks $clock_net]
+set sram_gates [detach_macro_clock_gates $clock_net]
 
 # register tree, clock wires estimated on M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew \
@@ -19,12 +19,12 @@ move_root_to_port clk
 # the flip registers at the corners would come late off the far leaves, which their outputs can't spare
 hang_on_own_leaves [region_registers flip_registers_*] $port_leaf_buffer
 
-# The banks stand at the east and west ends, up to 110 um from the port. Each register file has a
-# leaf at its clock pins, and each end a branch of its own from the port, so that the register files
-# are clocked ahead of the registers and keep hold at their inputs without repair.
-set sram_leaves [build_open_clock_leaves $sram_clock_pins $sram_leaf_buffer]
-build_end_clock_branches clk $sram_leaves $sram_branch_buffer $sram_branch_reach
+# The banks stand at the east and west ends, up to 110 um from the port. The clock gates at the
+# register files' ports are the leaves, and each end has a branch of its own from the port, so that
+# the register files are clocked ahead of the registers and keep hold at their inputs without repair.
+build_end_clock_branches clk [dict keys $sram_gates] $sram_branch_buffer $sram_branch_reach
 set_dont_touch [get_cells {macro_clock_* port_clock_leaf_*}]
+keep_macro_clock_gates $sram_gates
 
 read_constraints_propagated
 estimate_parasitics -placement

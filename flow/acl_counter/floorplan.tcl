@@ -6,24 +6,21 @@ read_kit
 read_verilog $::env(STAGE_IN)
 link_design $flow_design
 
-# outline from the netlist area at the target utilization
+# outline fixed at RTL freeze
 lassign [netlist_area] macro_area cell_area
-set core_area [expr {($macro_area + $cell_area) / $core_utilization}]
-set core_width [core_width_for $core_area $die_aspect $core_margin]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
 
 # two banks at each corner, then the crossbar and queues in the centre
 lassign [master_size fakeregfile_128x64] ram_width ram_height
 set end_width [expr {4 * $ram_width + 2 * $bank_gap + $macro_gap}]
 set least_width [expr {2 * $end_width + $centre_min}]
 if {$core_width < $least_width} {
-  puts [format "outline: %.1f um of core width widened to %.1f for the banks" $core_width $least_width]
-  set core_width $least_width
+  error "outline: the core is too narrow for the banks"
 }
-if {$core_width * $die_aspect < 2 * $ram_height + $middle_min} {
+if {$die_height - 2 * $core_margin < 2 * $ram_height + $middle_min} {
   error "outline: the core is too short for two rows of banks"
 }
-set die_width [snap_up [expr {$core_width + 2 * $core_margin}] 0.054]
-set die_height [snap_up [expr {$die_aspect * $die_width}] 0.27]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -117,6 +114,8 @@ check_all_pins_placed
 for {set stage 0} {$stage < [package_value STAGES]} {incr stage} {
   place_at_port_pins flip_registers_$stage [lsearch -all -inline [stage_pins $stage] flip_*] $port_register_reach
 }
+
+size_macro_clock_gates $sram_gate_master
 
 # rows stop at the macro keep-outs, taps in every row
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

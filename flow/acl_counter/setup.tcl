@@ -8,6 +8,8 @@ set flow_max_layer M6
 # floorplan
 set core_utilization 0.54
 set die_aspect 0.5
+# derived from the first placed cell area at the utilization above, fixed at RTL freeze
+set die_size {220.482 110.430}
 set core_margin 1.08
 # The register files' 210 signal pins stand 0.144 um apart on one edge; with rows 1.5 um from it the
 # router left some 700 shorts and spacing faults at the pins of the busiest banks.
@@ -44,10 +46,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_cluster_size 32
 set clock_cluster_diameter 50
 set clock_max_slew 60
-# Register files: a leaf at each, a branch to each end from the port with a buffer there and one at
-# the centre of the end's leaves. The branches are about 200 um of wire, whose delay does not shrink
-# at the fast corner as the cells' does, so they are built of SLVT cells to keep the lead there.
-set sram_leaf_buffer BUFx16f_ASAP7_75t_SL
+# Register files: the clock gate of each port is its leaf, on a branch to each end from the port with
+# a buffer there and one at the centre of the end's gates. The branches are about 200 um of wire,
+# whose delay does not shrink at the fast corner as the cells' does, so they are built of SLVT cells
+# to keep the lead there. The gate drives one pin in 47 ps at the slow corner; the larger ones have
+# three times its clock pin capacitance, which 16 gates at each end would load the branch with.
+set sram_gate_master ICGx5_ASAP7_75t_SL
 set sram_branch_buffer BUFx16f_ASAP7_75t_SL
 set sram_branch_reach 150.0
 # flip registers: a leaf of their own a stage
@@ -55,6 +59,12 @@ set port_leaf_buffer BUFx8_ASAP7_75t_L
 
 # hold spare at the fast corner, by repair; the register files keep it from their clock lead
 set hold_margin 10.0
+
+# routed ECO: delay cells where hold at the fast corner fell below 10 ps
+set eco_hold_margin 10.0
+set eco_delay_buffer BUFx2_ASAP7_75t_R
+set eco_setup_reserve 60.0
+set eco_rounds 4
 
 # global route
 set route_adjustment 0.25

@@ -4,9 +4,9 @@ source $flow_dir/acl_match/setup.tcl
 load_stage_corners {slow fast}
 read_constraints
 
-# SRAM clock pins wait off the net while the register tree is built
+# SRAM clock gates wait off the net while the register tree is built
 set clock_net [clock_port_net clk]
-set sram_clock_pins [detach_macro_clocks $clock_net]
+set sram_leaves [detach_macro_clock_gates $clock_net]
 
 # register tree, clock wires estimated on M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -17,7 +17,6 @@ estimate_parasitics -placement
 report_clock_latency
 
 # SRAMs clocked ahead of the registers, each from the level of the tree that keeps hold at its inputs
-set sram_leaves [build_macro_clock_leaves $sram_clock_pins $sram_leaf_buffer]
 choose_macro_clock_levels $sram_leaves $clock_net fast $sram_hold_target $sram_branch_buffer \
   $sram_top_level
 report_macro_clock_lead {slow fast}

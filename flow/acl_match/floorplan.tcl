@@ -6,24 +6,21 @@ read_kit
 read_verilog $::env(STAGE_IN)
 link_design $flow_design
 
-# outline from the netlist area at the target utilization
+# outline fixed at RTL freeze
 lassign [netlist_area] macro_area cell_area
-set core_area [expr {($macro_area + $cell_area) / $core_utilization}]
-set core_width [core_width_for $core_area $die_aspect $core_margin]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
 
 # four columns of field SRAMs and two channels set the least width
 lassign [master_size fakeram7_64x256] sram_width sram_height
 lassign [master_size fakeram_256x64] action_width action_height
 set least_width [expr {4 * $sram_width + $macro_gap + 2 * $channel_min}]
 if {$core_width < $least_width} {
-  puts [format "outline: %.1f um of core width widened to %.1f for the SRAM columns" $core_width $least_width]
-  set core_width $least_width
+  error "outline: the core is too narrow for the SRAM columns"
 }
-if {$core_width * $die_aspect < 3 * $sram_height + 2 * $macro_gap + $strip_min} {
+if {$die_height - 2 * $core_margin < 3 * $sram_height + 2 * $macro_gap + $strip_min} {
   error "outline: the core is too short for three field SRAMs and the logic strip"
 }
-set die_width [snap_up [expr {$core_width + 2 * $core_margin}] 0.054]
-set die_height [snap_up [expr {$die_aspect * $die_width}] 0.27]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -84,6 +81,8 @@ place_edge_pins north 0.503 0.535 [concat [port_bits rst_n] [port_bits cfg_in_va
   [port_bits cfg_out_valid] [port_bits cfg_out_data]]
 place_edge_pins north 0.750 0.990 [concat [port_bits res_valid] [port_bits res_hit] [port_bits res_index] [port_bits res_action]]
 check_all_pins_placed
+
+size_macro_clock_gates $sram_gate_master
 
 # rows stop at the macro keep-outs, taps in every row
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

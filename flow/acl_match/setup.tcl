@@ -8,6 +8,8 @@ set flow_max_layer M6
 # floorplan
 set core_utilization 0.52
 set die_aspect 1.2
+# derived from the first placed cell area at the utilization above, fixed at RTL freeze
+set die_size {169.452 203.580}
 set core_margin 1.08
 set macro_halo 1.5
 set macro_gap 0.96
@@ -35,15 +37,22 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-# SRAM leaves hang straight on the tree, which is shallow here
+# Each SRAM's clock gate is its leaf and hangs straight on the tree, which is shallow here. The gate
+# drives the SRAM pin in 50 ps at the slow corner, 14 ps less than the BUFx8 leaf that it replaced.
 set sram_branch_buffer {}
-set sram_leaf_buffer BUFx8_ASAP7_75t_R
+set sram_gate_master ICGx4_ASAP7_75t_SL
 # the SRAMs take no tap above level 2, whose load would delay every register past the budget
 set sram_top_level 2
 
 # hold spare at the fast corner, at the SRAM inputs from the clock lead alone, elsewhere by repair
 set sram_hold_target 10.0
 set hold_margin 20.0
+
+# routed ECO: delay cells where hold at the fast corner fell below 10 ps
+set eco_hold_margin 10.0
+set eco_delay_buffer BUFx2_ASAP7_75t_R
+set eco_setup_reserve 60.0
+set eco_rounds 4
 
 # global route
 set route_adjustment 0.25

@@ -6,18 +6,52 @@ proc clock_port_net {name} {
   return [$bterm getNet]
 }
 
-# macro clock pins leave the clock net, so that the tree balances the registers alone
-proc detach_macro_clocks {net} {
+# The clock gates of the macros leave the clock net, so that the tree balances the registers alone.
+# Each gate moves to its macro clock pin, as the leaf of that clock, and hangs on the tree later.
+proc detach_macro_clock_gates {net} {
+  set leaves {}
+  foreach {gate macro} [macro_clock_gates] {
+    set input [$gate findITerm CLK]
+    if {[$input getNet] ne $net} {
+      error "clock: [$gate getName] is not on [$net getName]"
+    }
+    $input disconnect
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] eq $macro} {
+        $gate setLocation {*}[box_centre [$iterm getBBox]]
+      }
+    }
+    lappend leaves $gate $macro
+  }
+  puts "clock: [expr {[llength $leaves] / 2}] macro clock gates taken off [$net getName]"
+  return $leaves
+}
+
+# the macro clock gates stay as hung, since repair would spend their lead
+proc keep_macro_clock_gates {leaves} {
+  foreach {gate macro} $leaves {
+    $gate setDoNotTouch 1
+  }
+}
+
+# the clock input of a buffer or a clock gate
+proc clock_input {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK]
+  }
+  return $iterm
+}
+
+# clock pins of a macro, behind its gates
+proc macro_clock_pins {macro} {
   set pins {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isBlock]} {
-      lappend pins $iterm
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
     }
   }
-  foreach iterm $pins {
-    $iterm disconnect
-  }
-  puts "clock: [llength $pins] macro clock pins taken off [$net getName]"
   return $pins
 }
 
@@ -38,37 +72,6 @@ proc clock_cell {master name input x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
-}
-
-# one leaf buffer at the clock pins of each macro, its input left for the tap
-proc build_macro_clock_leaves {pins leaf_master} {
-  set block [ord::get_db_block]
-  set by_macro {}
-  foreach iterm $pins {
-    dict lappend by_macro [$iterm getInst] $iterm
-  }
-  set leaves {}
-  set index 0
-  dict for {macro iterms} $by_macro {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [box_centre [$iterm getBBox]] pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    set tap [odb::dbNet_create $block macro_clock_tap_$index]
-    $tap setSigType CLOCK
-    set leaf [clock_cell $leaf_master macro_clock_leaf_$index $tap \
-      [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-    foreach iterm $iterms {
-      $iterm connect [[$leaf findITerm Y] getNet]
-    }
-    lappend leaves $leaf $macro
-    incr index
-  }
-  puts "clock: [expr {[llength $leaves] / 2}] macro leaf buffers"
-  return $leaves
 }
 
 # worst hold slack at the pins of macros that the tree clocks, clock pins aside
@@ -199,7 +202,7 @@ proc centre_branch {net} {
 
 # with no branch master the leaf hangs on the tap itself
 proc hang_leaf {leaf tap master} {
-  set input [$leaf findITerm A]
+  set input [clock_input $leaf]
   set old [$input getNet]
   $input disconnect
   if {$master eq ""} {
@@ -231,7 +234,7 @@ proc remove_idle_branches {} {
 }
 
 proc tap_name {leaf} {
-  set net [[$leaf findITerm A] getNet]
+  set net [[clock_input $leaf] getNet]
   set driver [net_driver $net]
   if {[string match macro_clock_branch_* [$driver getName]]} {
     set net [[$driver findITerm A] getNet]
@@ -246,12 +249,8 @@ proc level_nets {levels depth} {
 # lead of a macro's clock over the mean register arrival at one corner
 proc macro_clock_lead {macro corner} {
   set lead inf
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [string match macro_clock_leaf_* [$net getName]]} {
-      set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
-      set lead [expr {min($lead, [mean_clock_arrival clk $corner] - [clock_arrival $pin $corner])}]
-    }
+  foreach pin [macro_clock_pins $macro] {
+    set lead [expr {min($lead, [mean_clock_arrival clk $corner] - [clock_arrival $pin $corner])}]
   }
   return $lead
 }
@@ -295,6 +294,7 @@ proc choose_macro_clock_levels {leaves clock_net corner hold_target branch_maste
 
   # the branch is kept as built, since repair would spend its lead
   set_dont_touch [get_cells macro_clock_*]
+  keep_macro_clock_gates $leaves
 }
 
 # lead of the macro clock pins over the mean register arrival, at each corner
@@ -306,12 +306,8 @@ proc report_macro_clock_lead {corners} {
       if {![[$inst getMaster] isBlock]} {
         continue
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [string match macro_clock_leaf_* [$net getName]]} {
-          set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-          lappend leads [expr {$registers - [clock_arrival $pin $corner]}]
-        }
+      foreach pin [macro_clock_pins $inst] {
+        lappend leads [expr {$registers - [clock_arrival $pin $corner]}]
       }
     }
     set leads [lsort -real $leads]
@@ -319,34 +315,6 @@ proc report_macro_clock_lead {corners} {
       $corner $registers [lindex $leads 0] [lindex $leads end]]
   }
   puts [format "clock: worst macro input hold %.1f ps" [macro_input_hold_slack]]
-}
-
-# one leaf buffer at the clock pins of each macro, its input left open for a branch
-proc build_open_clock_leaves {pins master} {
-  set groups {}
-  foreach iterm $pins {
-    dict lappend groups [[$iterm getInst] getName] $iterm
-  }
-  set leaves {}
-  set count 0
-  dict for {group iterms} $groups {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [box_centre [$iterm getBBox]] pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    set leaf [clock_cell $master macro_clock_leaf_$count "" [expr {$x / [llength $iterms]}] \
-      [expr {$y / [llength $iterms]}]]
-    foreach iterm $iterms {
-      $iterm connect [[$leaf findITerm Y] getNet]
-    }
-    lappend leaves $leaf
-    incr count
-  }
-  puts "clock: [llength $leaves] macro leaf buffers for [llength $pins] clock pins"
-  return $leaves
 }
 
 # Each end of the core gets a branch of its own from the clock port: a buffer at the port, one every
@@ -395,7 +363,7 @@ proc build_end_clock_branches {port_name leaves master reach} {
       incr index
     }
     foreach leaf $members {
-      [$leaf findITerm A] connect $net
+      [clock_input $leaf] connect $net
     }
     puts [format "clock: %s branch of %d buffers over %.1f um to %d leaves" $end $index [microns $length] \
       [llength $members]]

@@ -59,13 +59,6 @@ proc netlist_area {} {
   return [list $macros $cells]
 }
 
-# core width for an area and a die aspect (height over width) with a margin around the core
-proc core_width_for {area aspect margin} {
-  set a $aspect
-  set b [expr {2.0 * $margin * ($aspect - 1.0)}]
-  return [expr {(-$b + sqrt($b * $b + 4.0 * $a * $area)) / (2.0 * $a)}]
-}
-
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
@@ -360,4 +353,14 @@ proc place_at_port_pins {name ports reach} {
     $group addInst $inst
   }
   puts "floorplan: [llength $members] cells of [llength $ports] ports kept within [format %.1f $reach] um of their pins"
+}
+
+# clock gates of the macros, sized for a macro clock pin
+proc size_macro_clock_gates {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set gates [macro_clock_gates]
+  foreach {gate macro} $gates {
+    $gate swapMaster $master
+  }
+  puts "floorplan: [expr {[llength $gates] / 2}] macro clock gates as $master_name"
 }

@@ -149,6 +149,28 @@ proc report_cell_count {} {
   puts [format "cells %d, cell area %.1f um2, macros %d, taps and fill %d" $cells $area $macros $physical]
 }
 
+# each clock gate that drives a macro clock pin, with that macro; the gated nets are clock nets
+proc macro_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getInst] isBlock]} {
+        $output setSigType CLOCK
+        lappend gates $inst [$iterm getInst]
+        break
+      }
+    }
+  }
+  return $gates
+}
+
 proc save_stage {} {
   write_db $::env(STAGE_OUT).odb
   write_def $::env(STAGE_OUT).def
