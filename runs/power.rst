@@ -1,10 +1,11 @@
-Power of release 1.1
-====================
+Power
+=====
 
 Release 1.1 (9f949ae) draws 400.6 mW under sign-off's workload, and 129.9 mW
 of that is the counter partition, four times the plan's estimate. This record
-takes the release's own layouts apart before anything is changed. The figures
-rest on the kit's abstract SRAM views and are estimates.
+takes the release's own layouts apart, gives the cause, and compares the
+release 1.2 layouts, whose SRAM ports are clocked through clock gates (plan,
+Power). The figures rest on the kit's abstract SRAM views and are estimates.
 
 Both breakdowns read the layouts of the release-bar run of 9f949ae, built from
 a clean clone. ``make power-breakdown`` reads sign-off's own power tables
@@ -138,6 +139,153 @@ figures (158 mW for the chip) do not depend on activity, so they are given
 beside it and not in it. OpenSTA carries no activity through an SRAM's
 outputs, so the 7.1% of pins behind them count as idle. The testbench fails if
 any SRAM output changes in the window, and none did.
+
+Release 1.2
+-----------
+
+Every SRAM port is now clocked through a clock gate in its wrapper, enabled by
+the register that already drives the port's enable pin (plan, Power, and
+review CG-1 to CG-4). Each gate stands at its SRAM's clock pin as the leaf of
+that clock, in place of the leaf buffer. The layouts were built again from the
+changed RTL on the same outlines and signed off with ``make signoff
+SIGNOFF_ARGS=--record`` (``runs/release.rst``).
+
+Sign-off's workload run lasts 64,681 cycles. The rules are installed over the
+ring first, and then 4,232 packets pass at one a cycle, each with four counter
+updates. An SRAM clock now runs only in the cycles that access its port, so
+most of the SRAM clock power goes.
+
+.. list-table:: Workload power, sign-off's power check (mW)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - counter 1.1
+     - counter 1.2
+     - match 1.1
+     - match 1.2
+   * - SRAMs, Liberty
+     - 88.16
+     - 5.08
+     - 31.02
+     - 3.36
+   * - SRAMs, fixed figure
+     - 32.00
+     - 32.00
+     - 31.50
+     - 31.50
+   * - clock network and clock gates
+     - 3.69
+     - 3.18
+     - 0.88
+     - 0.71
+   * - registers
+     - 5.47
+     - 5.47
+     - 1.38
+     - 1.39
+   * - combinational
+     - 0.59
+     - 0.60
+     - 1.12
+     - 1.13
+   * - total
+     - 129.90
+     - 46.33
+     - 65.89
+     - 38.09
+
+The clock network draws less although it holds 76 clock gates more, since each
+gate replaced a leaf buffer of the same or larger drive and switches its
+SRAM's clock wire only when enabled. Registers and logic are unchanged to
+within 0.02 mW.
+
+::
+
+   acl_counter workload power by group
+     sram macros, Liberty                              5.077   10.96%
+     sram macros, fixed allowance                     32.000   69.07%
+     clock network                                     3.183    6.87%
+     registers                                         5.471   11.81%
+     combinational                                     0.599    1.29%
+     sum                                              46.330
+     report power_mw                                  46.330
+
+The clock lead of the SRAMs over the mean register arrival moved with the new
+leaves. In the match partition the gate is 14 ps faster at the slow corner
+than the leaf buffer it replaced, and each gate is hung on the tree level that
+keeps 10 ps of hold at its SRAM's inputs, so the lead rose. In the counter the
+16 gates at each branch end load it with 34 fF where the 8 leaf buffers took
+19 fF, and the gate is 9 ps slower, so the lead fell by up to 5 ps at the slow
+corner. The register tree of the counter came out 12.6 ps later at the slow
+corner than in release 1.1, from the new placement.
+
+.. list-table:: SRAM clock lead over the mean register arrival, routed (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Partition, corner
+     - 1.1
+     - 1.2
+     - SRAM inputs behind hold buffers, 1.1 and 1.2
+   * - match, slow
+     - -5.6 to 42.3
+     - 7.7 to 61.7
+     - 25 and 8
+   * - match, fast
+     - -19.8 to 22.6
+     - -17.4 to 30.8
+     -
+   * - counter, slow
+     - 97.5 to 107.4
+     - 92.9 to 106.2
+     - 0 and 8
+   * - counter, fast
+     - 51.6 to 59.8
+     - 50.8 to 63.4
+     -
+
+A first counter build with SLVT ``ICGx6p67DC`` gates, which switch faster but
+take 5.9 fF of clock input each, lost 30 ps of lead at the slow corner: its
+branch ends drove 94 fF of gate inputs. Its register files then needed hold
+buffers on 254 input pins. The ``ICGx5`` took that back.
+
+The counter's routed ECO stage now does two more things. Scan input paths
+kept up to 32 ps of hold at the fast corner behind the hold buffers that repair
+set at global route, while their setup missed by up to 21 ps at the slow corner
+in the flow and by 36 ps at sign-off. Sign-off times port paths from a register
+clocked 17 ps after the flow's mean arrival. The stage therefore takes such
+hold buffers to the SLVT flavour, one at a time from the endpoint, while the
+endpoint keeps 10 ps of hold and until setup has 25 ps. The flavours share a
+footprint, so the wires stay. It swapped 85 buffers. Endpoints below 10 ps of
+hold at the fast corner get a delay cell first, where setup can spare 60 ps
+(11 cells). Four scan input paths could not spare it and keep 6 to 9 ps in the
+flow's own reading, which sign-off reads higher.
+
+.. list-table:: Sign-off slack, ``func`` (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - setup 1.1
+     - setup 1.2
+     - hold 1.1
+     - hold 1.2
+   * - ``acl_match``
+     - +66.8
+     - +74.0
+     - +9.1
+     - +14.3
+   * - ``acl_counter``
+     - +3.9
+     - +8.0
+     - +8.5
+     - +9.3
+   * - ``manas_acl``
+     - +26.2
+     - +27.4
+     - +4.5
+     - +8.4
 
 Not measured: glitch power (the activity comes from runs without cell delays),
 and the slow and fast corners, whose parasitics are the same as the typical

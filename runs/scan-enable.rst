@@ -51,10 +51,11 @@ covers only register crossings.
 Fix
 ---
 
-A routed ECO stage (``flow/lib/scan_enable_eco.tcl``, stage ``5_2_eco`` of both
-partitions) puts one ``BUFx4`` at the ``scan_en`` pin, which takes over every
-load of the port net, places it alone and routes the touched nets again. The
-router reported no violations. The partitions' views changed with it, so the
+A routed ECO stage (stage ``5_2_eco`` of both partitions, in
+``flow/lib/routed_eco.tcl`` since release 1.2 added its hold steps) puts one
+``BUFx4`` at the ``scan_en`` pin, which takes over every load of the port net,
+places it alone and routes the touched nets again. The router reported no
+violations. The partitions' views changed with it, so the
 top was placed and routed again on them. Its first sign-off then missed
 ``setup/func/SS`` by 0.555 ps on ``tick`` to ``tick_q``, through six hold
 buffers of the flow whose path still had 88 ps of hold at the fast corner. The

@@ -2,46 +2,46 @@ name,figure,value
 acl_counter,bench_cycles,64681
 acl_counter,bench_packets_per_cycle,1
 acl_counter,bench_updates_per_cycle,4
-acl_counter,cell_area_um2,9005.73
+acl_counter,cell_area_um2,9047.41
 acl_counter,core_area_um2,23637.7
 acl_counter,die_area_um2,24347.8
 acl_counter,excepted_endpoints,0
 acl_counter,exceptions,1
-acl_counter,hold_slack_ns,0.008503
+acl_counter,hold_slack_ns,0.009323
 acl_counter,period_ns,1
-acl_counter,power_mw,129.902
-acl_counter,setup_slack_ns,0.003912
-acl_counter,synth_cells,42458
-acl_counter,timed_endpoints,74726
-acl_counter,wire_length_um,448125
+acl_counter,power_mw,46.3302
+acl_counter,setup_slack_ns,0.008019
+acl_counter,synth_cells,42491
+acl_counter,timed_endpoints,74822
+acl_counter,wire_length_um,439107
 acl_match,bench_cycles,64681
 acl_match,bench_packets_per_cycle,1
 acl_match,bench_updates_per_cycle,4
-acl_match,cell_area_um2,1546.41
+acl_match,cell_area_um2,1552.51
 acl_match,core_area_um2,33696
 acl_match,die_area_um2,34497
 acl_match,excepted_endpoints,0
 acl_match,exceptions,1
-acl_match,hold_slack_ns,0.009138
+acl_match,hold_slack_ns,0.014349
 acl_match,period_ns,1
-acl_match,power_mw,65.8939
-acl_match,setup_slack_ns,0.066756
-acl_match,synth_cells,7579
-acl_match,timed_endpoints,14409
-acl_match,wire_length_um,346175
+acl_match,power_mw,38.0922
+acl_match,setup_slack_ns,0.073959
+acl_match,synth_cells,7599
+acl_match,timed_endpoints,14442
+acl_match,wire_length_um,347169
 manas_acl,bench_cycles,64681
 manas_acl,bench_packets_per_cycle,1
 manas_acl,bench_updates_per_cycle,4
-manas_acl,cell_area_um2,1270.03
+manas_acl,cell_area_um2,1276.74
 manas_acl,core_area_um2,201659
 manas_acl,die_area_um2,201659
 manas_acl,excepted_endpoints,892
 manas_acl,exceptions,13
-manas_acl,hold_slack_ns,0.004492
+manas_acl,hold_slack_ns,0.00844
 manas_acl,max_delays_ns,1
 manas_acl,period_ns,1
-manas_acl,power_mw,400.591
-manas_acl,setup_slack_ns,0.026181
+manas_acl,power_mw,205.815
+manas_acl,setup_slack_ns,0.027449
 manas_acl,synth_cells,5274
 manas_acl,timed_endpoints,11712
-manas_acl,wire_length_um,242846
+manas_acl,wire_length_um,242699
