@@ -198,14 +198,51 @@ Static drop is limited to 2% per rail from the bumps to the cells, of which
      - 0.411%
      - ``runs/acl_counter-signoff.rst``
 
-The top's figures are an estimate on the routed top in which each partition
-draws the power of its own sign-off run on the workload, 65.8 mW a match
+The table was measured on the layouts of release 1.1, in which each partition
+drew the power of its own sign-off run on the workload, 65.8 mW a match
 partition and 129.9 mW the counter, and the top's cells the remaining 7.2 mW
-(``runs/manas_acl-ir.rst``). The block therefore draws about 400 mW at
-1.0 GHz. The counter has the highest density, 129.9 mW over its outline of
-220.482 x 110.430 um in the middle of the block. The match partition's record
-gives one drop figure for both rails. The sign-off figures of the final layout
-are in ``runs/release.rst``.
+(``runs/manas_acl-ir.rst``). The match partition's record gives one drop
+figure for both rails.
+
+Release 1.2 clocks each SRAM port only in the cycles that access it, so the
+power depends on the traffic. The figures below are estimates, because they
+rest on the kit's abstract SRAM views, and come from ``runs/power.rst``.
+Sign-off's workload run installs the rules over the ring and then passes 4,232
+packets at one a cycle, and its figure is the average over the whole run. Idle
+means both resets released, the clocks running, and no header and no ring
+traffic.
+
+.. list-table:: Power at 1.0 GHz, TT corner (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Case
+     - ``acl_match``, each
+     - ``acl_counter``
+     - block
+   * - sign-off's workload
+     - 38.1
+     - 46.3
+     - 205.8
+   * - idle, Liberty power
+     - 3.2
+     - 10.7
+     - 26.5
+   * - idle, with the specification's fixed SRAM figures
+     - 34.7
+     - 42.7
+     - 184.5
+
+Sustained traffic draws more than the workload average. At one packet a cycle
+every match SRAM runs and each register file port runs in half of the cycles,
+about 66 mW a match partition and 86 mW the counter. This is an estimate from
+the SRAM clock pin energy, not a run. Both are at or below the release 1.1
+figures on which the drop table above was measured, so that table bounds the
+drop of sustained traffic. The counter has the highest density, over its
+outline of 220.482 x 110.430 um in the middle of the block. Sign-off's static drop on the
+release 1.2 layouts is 0.802% (VDD) and 0.755% (VSS) at the top, 0.259% in the
+counter and 0.107% in the match partition, all below the release 1.1 figures
+above. The sign-off figures of the final layout are in ``runs/release.rst``.
 
 
 Clocks

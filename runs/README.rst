@@ -365,6 +365,42 @@ extraction.
      - 9
      - 0
      - 163,705
+   * - ``power``
+     - counter
+     - clock tree, trial with SLVT ``ICGx6p67DC`` gates
+     - -10.9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``power``
+     - match
+     - sign-off, record, ``d134ee1``
+     - +74.0
+     - 0
+     - +14.3
+     - 718
+     - 0
+     - 17,922
+   * - ``power``
+     - counter
+     - sign-off, record, ``d134ee1``
+     - +8.0
+     - 0
+     - +9.3
+     - 30
+     - 0
+     - 13,664
+   * - ``power``
+     - top
+     - sign-off, record, ``d134ee1``
+     - +27.4
+     - 0
+     - +8.4
+     - 1
+     - 0
+     - 163,712
 
 The top's area includes its partitions' outlines. Flat timing across the
 hierarchy is recorded in ``manas_acl-eco``, ``closure`` and, for the release

@@ -211,6 +211,57 @@ within 0.02 mW.
      sum                                              46.330
      report power_mw                                  46.330
 
+At idle no SRAM port is accessed, so every SRAM clock stops and the SRAMs draw
+their leakage alone. The same ``make idle-power`` on the layouts of the record
+run reads 26.5 mW, 11.4% of release 1.1's 232.1 mW. With sign-off's fixed SRAM
+figures added to both, the chip goes from 390.1 to 184.5 mW, 47.3%.
+
+.. list-table:: Idle power, release 1.1 and 1.2 (mW)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - SRAMs 1.1
+     - SRAMs 1.2
+     - total 1.1
+     - total 1.2
+   * - ``manas_acl`` own cells
+     - 0
+     - 0
+     - 2.80
+     - 2.84
+   * - each ``u_matchN``
+     - 31.01
+     - 1.42
+     - 32.99
+     - 3.22
+   * - ``u_counter``
+     - 88.14
+     - 2.06
+     - 97.34
+     - 10.73
+   * - chip
+     - 212.17
+     - 7.73
+     - 232.10
+     - 26.46
+
+::
+
+   level              sram      clock   register  combinational      total
+   manas_acl        0.0000     0.9872     1.8475         0.0042     2.8390
+   u_match0         1.4179     0.6978     1.1030         0.0027     3.2214
+   u_counter        2.0624     3.1556     5.5033         0.0124    10.7336
+   chip             7.7340     6.9338    11.7628         0.0275    26.4580
+   idle chip, Liberty power:                   26.458 mW
+   idle chip, with sign-off macro allowances:  184.458 mW (26.458 + 158.000 mW fixed)
+   PASS idle power: chip 26.458 mW, with allowances 184.458 mW, 1200 cycles, 0.000% of pins unannotated
+
+What remains at idle is the ungated clock trees and the registers that load in
+every cycle, 18.7 mW for the chip. The static drop fell with the power: the
+top's worst rail from 0.836% to 0.802%, the counter from 0.458% to 0.259% and
+the match partition from 0.261% to 0.107%.
+
 The clock lead of the SRAMs over the mean register arrival moved with the new
 leaves. In the match partition the gate is 14 ps faster at the slow corner
 than the leaf buffer it replaced, and each gate is hung on the tree level that
