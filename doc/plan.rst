@@ -415,9 +415,10 @@ Every SRAM port is clocked through its own clock gate in the SRAM wrapper,
 enabled only in cycles that access that port (Power). The gate stands at the
 SRAM clock pin and is the leaf of that clock. In layout each gate is taken off
 the register tree before the tree is built and hung where the lead leaves 10 ps
-of hold at the fast corner. The launch paths came out at about 55 ps, not 28 ps, so in the
-match partition the SRAMs hang on level 2 of the four-level tree, a lead of 20
-to 57 ps at the slow corner (``runs/partitions-route.rst``). The counter's
+of hold at the fast corner. The launch paths came out at about 55 ps, not
+28 ps, so in the match partition the SRAMs hang on level 2 of the four-level
+tree, which gave a lead of 20 to 57 ps at the slow corner with leaf buffers
+(``runs/partitions-route.rst``). The counter's
 register files stand at the east and west ends, far from the clock pin, so the
 counter's clock pin sits near the middle of its north edge and each end has its
 own buffered branch from the port, which ends at the clock gates of that end's
