@@ -270,20 +270,22 @@ hand-off.
      - ``clk``, earliest
      - ``ring_clk``, latest
    * - ``manas_acl_slow.lib``
-     - 500 to 592
-     - 348 to 428
-     - 176 to 239
+     - 490 to 604
+     - 334 to 407
+     - 182 to 249
    * - ``manas_acl_typical.lib``
-     - 384 to 455
-     - 272 to 337
-     - 134 to 188
+     - 375 to 446
+     - 261 to 324
+     - 138 to 194
    * - ``manas_acl_fast.lib``
-     - 317 to 374
-     - 227 to 275
-     - 109 to 152
+     - 312 to 370
+     - 219 to 266
+     - 112 to 155
 
 Flat timing of the whole hierarchy checks that the latest insertion of ``clk``
-stays within 595 ps at the slow corner. The figure of the final layout is in
+stays within 595 ps at the slow corner, with the clock pin driven by the
+constraints' ``BUFx4``, 578.8 ps in release 1.2. The arcs pass 595 ps only for
+a transition near 300 ps at the pin. The figure of the final layout is in
 ``runs/release.rst``.
 
 The block was closed with a clock uncertainty of 30 ps for setup and 8 ps for

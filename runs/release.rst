@@ -1,5 +1,105 @@
-Release 1.1, make signoff with the release bars
+Release 1.2, make signoff with the release bars
 ===============================================
+
+Run: a clone of commit ``fc032f4`` beside the folder that holds the
+specification's lock, with an empty ``build/``, ``make -j 2 THREADS=4
+SIGNOFF_JOBS=8 signoff SIGNOFF_ARGS=--release``, from 00:11 to 01:32
+(1 h 20 min), exit 0. The rebuild from RTL to GDS and views took about
+3 minutes, the three whole runs 16, 18 and 27 minutes, and ``make check-own``
+16 minutes. The lock check was applied and passed at every level. The DEF and
+GDS of every level are the same bytes as those of the build of ``d134ee1`` in
+which a whole run with ``--record`` renewed ``runs/signoff.csv`` before this
+one, and every figure but the simulations' wall time equals that run's. In
+the same checkout ``make handoff`` then wrote 84 files in 19 minutes, and its
+six flat runs and its manifest passed::
+
+    PASS manifest: 84 files, commit fc032f43f89e3d2bbec82785b03f8969fed19106, build/handoff/manifest.tsv
+
+Release 1.2 changes the RTL, the flow and the plan, but not the testbench,
+which the specification's lock holds from this release on, nor the constraints
+or the outlines:
+
+- every SRAM port is clocked through a clock gate in its wrapper, enabled by
+  the register that drives the port's enable (plan, Power, and CG-1 to CG-4 in
+  ``doc/design_review.rst``);
+- each gate is the leaf of its SRAM's clock, sized for one SRAM pin at the
+  floorplan, and the partitions' outlines are the frozen ones instead of being
+  derived from the netlist area again;
+- the partitions' routed ECO stage adds delay cells where hold at the fast
+  corner fell below 10 ps, and takes hold buffers on setup-missing scan input
+  paths to the SLVT flavour while their hold keeps 10 ps (``runs/power.rst``).
+
+The power and the layouts of both releases are compared in ``runs/power.rst``.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Level
+     - Verdict
+     - Report line
+   * - ``acl_match``
+     - SIGNOFF PASS, 16 minutes
+     - ``SIGNOFF PASS acl_match: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``acl_counter``
+     - SIGNOFF PASS, 18 minutes
+     - ``SIGNOFF PASS acl_counter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``manas_acl``
+     - SIGNOFF PASS, 27 minutes
+     - ``SIGNOFF PASS manas_acl: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``make check-own``
+     - pass
+     - scan, four-state, SLVT and flat timing in all six contexts
+
+Mutants
+-------
+
+Only the design's twelve bench runs count, with the release bars: match 27 of
+30 and control 18 of 20, counter 29 of 30 and 20 of 20, top 29 of 30 and 19 of
+20. The draw follows the RTL, so the changed wrappers moved some draws. At the
+match partition two mutants were set aside as not drawable and replaced
+(``addr[5]`` of field SRAM 0 and the action SRAM's ``ce`` at the macro pins).
+The survivors are match 25, 29, 30 and control 104 and 107, counter 8, and
+top 27 and control 95. The arguments for all but top 27 under release 1.1 and
+1.0 below were read again against this RTL. Match 25 holds ``key_enable``
+high, which now also keeps the field SRAMs' clock gates open in every cycle.
+The SRAMs then read in idle cycles too, as in release 1.1, and nothing at the
+ports changes, so its argument holds.
+
+``manas_acl`` 27, ``sram_64x256.sv:21``, the gated clock of field SRAM 4 of
+``u_match3`` inverted at the macro's clock pin. This mutant changes results,
+so it is a miss of the testbench and not an equivalent. The SRAM then reads
+at the falling edge in the middle of the cycle in which the key register holds
+a header, and again half a cycle into the next one. The AND tree's register
+therefore takes field 4 of stage 3 as read for the following header whenever
+headers arrive back to back. The testbench's rules test fields 4 to 9 only by
+rejecting one value each, for 10 to 20% of the rules, and a lookup of stage 3
+changes only where a rule that matches the header's other fields rejects the
+field 4 value of exactly one of the two headers. None of the twelve runs met
+that case. A better test
+needs the testbench, which the specification's lock holds in this release, so
+the miss is left open in the README.
+
+What failed or went unchecked
+-----------------------------
+
+- The first trial of the counter with the larger ``ICGx6p67DC`` gates lost
+  30 ps of SRAM clock lead and missed setup at the clock tree stage by
+  10.9 ps in the flow. The first routed build with ``ICGx5`` gates missed
+  setup by 36 ps at sign-off on scan input paths over-buffered for hold, and
+  held 7.4 ps at the fast corner on one scan path. The ECO steps above cured
+  both (``runs/power.rst``).
+- Figures that rest on the SRAMs' typical-only views are estimates, as
+  sign-off notes.
+- CI was not timed again from a clean clone for release 1.2.
+
+Release 1.1, make signoff with the release bars
+-----------------------------------------------
+
+The record of release 1.1 is kept as it was written.
 
 Run: a clone of commit ``9f949ae`` with an empty ``build/``, ``make -j 2
 THREADS=4 SIGNOFF_JOBS=8 signoff SIGNOFF_ARGS=--release``, from 17:14 to
@@ -46,7 +146,7 @@ and the layouts, but not the RTL:
   48 seconds (``runs/ci-clean-clone.rst``).
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +169,7 @@ Verdicts
      - scan, four-state, SLVT and flat timing in all six contexts
 
 Mutants
--------
+~~~~~~~
 
 Only the design's twelve bench runs count, with the release bars and now
 without an extra bench: match 27 of 30 and control 18 of 20, counter 29 of 30
@@ -81,7 +181,7 @@ for match control 107 rests on a reset interval of at least two cycles, which
 every reset of the bench now keeps.
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The whole run with ``--record`` before this one failed ``gatesim`` at
   ``acl_match``, and with it ``levels`` at the top: from random starts (seeds
