@@ -1,6 +1,12 @@
 Continuous integration from a clean clone
 =========================================
 
+Release 1.2: ``HOME= bash .ci/run`` in a fresh clone of ``d3aadb9`` with an
+empty ``build/`` passed (exit 0) in 632 s, 10 minutes 32 seconds, on an
+otherwise idle machine. Its equivalence step proved the match partition's
+placed netlist, with the SRAM clock gates, equal to the RTL. The earlier runs
+follow.
+
 Run: ``HOME= bash .ci/run`` in a fresh clone of commit ``45b1afb`` with an
 empty ``build/``, on a machine busy with a whole sign-off run of the top.
 It passed (exit 0) in 28 minutes 55 seconds.

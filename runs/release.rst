@@ -94,7 +94,8 @@ What failed or went unchecked
   both (``runs/power.rst``).
 - Figures that rest on the SRAMs' typical-only views are estimates, as
   sign-off notes.
-- CI was not timed again from a clean clone for release 1.2.
+- CI from a clean clone of the release record ``d3aadb9`` passed in 10 minutes
+  32 seconds (``runs/ci-clean-clone.rst``).
 
 Release 1.1, make signoff with the release bars
 -----------------------------------------------
