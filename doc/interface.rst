@@ -250,8 +250,9 @@ makes up to four updates. An entry consists of a counter word and a burst word.
      - A flip was sent for this entry in the current window.
    * - [62:31]
      - threshold
-     - Bytes in a window above which the rule flips. All ones disables the
-       burst, because window_bytes never exceeds 2\ :sup:`31` - 1.
+     - Bytes in a window at which the rule flips. Any value of 2\ :sup:`31`
+       or more, all ones included, disables the burst, because window_bytes
+       saturates at 2\ :sup:`31` - 1.
    * - [30:0]
      - window_bytes
      - Sum of the lengths in the current window. Saturates at
@@ -279,12 +280,49 @@ holds, and then makes the entry touched. The four operations act as follows.
    * - read
      - Returns the counter word or the burst word. An untouched entry's burst
        word reads with window_bytes 0, flip_sent 0 and the stored threshold.
+       A read makes no flip test.
 
 The flip test sets flip_sent and sends a flip for the rule to its stage when
-window_bytes > threshold and flip_sent is 0. A rule therefore flips at most once
-a window. Raising the threshold after a flip does not end the burst, and the
-burst ends at the next window close or rule clear. A match partition sets the
-rule's burst flag on a flip and clears it on a clear.
+window_bytes >= threshold and flip_sent is 0. This is the test of release 1.3,
+the ECO build. Release 1.2, the base RTL, flips only when window_bytes >
+threshold, so a threshold of *T* there acts as *T* + 1 in release 1.3, apart
+from all ones, which disables the burst in both. Everything else in this
+document holds for both releases. A rule flips at most once a window. Raising
+the threshold after a flip does not end the burst, and the burst ends at the
+next window close or rule clear. A match partition sets the rule's burst flag
+on a flip and clears it on a clear.
+
+.. list-table:: Flip test at its limits
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - An update brings window_bytes to exactly the threshold.
+     - The update flips the rule. Release 1.2 flips only on a later update
+       that adds at least one byte.
+   * - Threshold 2\ :sup:`31` - 1, and an update takes window_bytes to its
+       saturated value of 2\ :sup:`31` - 1.
+     - The update flips the rule, and the burst word reads flip_sent 1 and
+       window_bytes 2\ :sup:`31` - 1. Release 1.2 never flips at this
+       threshold.
+   * - Threshold 2\ :sup:`31` or more, all ones included.
+     - The rule never flips, whatever the traffic and however long the
+       window.
+   * - A threshold write at or below window_bytes, 0 included.
+     - The write flips the rule unless it has already flipped in the window.
+       The new threshold is stored and window_bytes is unchanged.
+   * - A threshold write to an untouched entry.
+     - window_bytes is taken as 0, so only a threshold of 0 flips. The entry
+       then holds flip_sent 1, threshold 0 and window_bytes 0, and its stage
+       receives a flip (kind 0) for the rule with the epoch of the current
+       window. Any other value is stored with flip_sent 0 and window_bytes 0,
+       and nothing is sent.
+   * - Threshold 0.
+     - The first update or threshold write on the entry in each window flips
+       the rule, an update of length 0 included. A read that comes first
+       leaves the entry touched with flip_sent 0, and the next update or
+       threshold write of the window flips it.
 
 The window length is the hub register at offset 0x0001, in ticks. While it is 0
 no window closes and the tick count stays 0. Otherwise each tick adds one to the
@@ -309,12 +347,45 @@ following table gives the timing of traffic around a crossing and a close.
        the flag is cleared. This is 11 cycles from the hit leaving its
        partition to ``act_*``.
    * - the tick sampled at edge *t* closes a window
-     - Updates made in cycle *t* + 1 or later fall in the new window. Headers
-       accepted at edge *t* - 4 or later see no flag of the old window. The
-       header accepted at edge *t* - 5 reads its burst flag at the edge at
-       which the close clears the flags, so it still sees the old flag.
+     - Updates made in cycle *t* + 1 or earlier fall in the old window, and
+       those made in cycle *t* + 2 or later in the new one. Headers accepted
+       at edge *t* - 4 or later see no flag of the old window. The header
+       accepted at edge *t* - 5 reads its burst flag at the edge at which the
+       close clears the flags, so it still sees the old flag.
 
-A flip made in one window never sets a burst flag in a later window.
+A flip belongs to the window in which its update or threshold write was made,
+and a flip made in one window never sets a burst flag in a later window. The
+cases below follow from the table, with threshold 300 and empty queues.
+
+.. list-table:: Flips in sequence
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Traffic
+     - Outcome
+   * - Headers accepted at edges *a*, *a* + 1 and *a* + 2 hit the rule with
+       lengths 100, 200 and 50, from window_bytes 0.
+     - The updates are made in cycles *a* + 11 to *a* + 13, each taking the
+       one before through the forwarding path. The second reaches 300 and
+       flips, and headers accepted at edge *a* + 8 or later take the burst
+       action. The third finds flip_sent set and sends nothing, and
+       window_bytes ends at 350. In release 1.2 the third update flips, and
+       the burst starts with the header accepted at edge *a* + 9.
+   * - 250 bytes are counted, the tick sampled at edge *t* closes the window,
+       and the headers accepted at edges *t* - 10 and *t* - 9 hit the rule
+       with lengths 50 and 300.
+     - The first update is made in cycle *t* + 1 and reaches 300 in the old
+       window. Its flip carries the old epoch and reaches the stage after
+       the close message, so the stage ignores it. The second update is made
+       in cycle *t* + 2, is the first of the new window, reaches 300 on its
+       own and flips with the new epoch. Headers accepted at edge *t* - 2 or
+       later take the burst action. Each window has one flip. In release 1.2
+       neither update flips.
+   * - An update reaches 300 and flips, and a rule clear follows it in the
+       bank queue.
+     - The clear sends its message behind the flip, so the stage ends with
+       the flag clear. Later updates count from 0 against the all-ones
+       threshold and never flip until a threshold is written.
 
 
 Register ring
@@ -517,7 +588,9 @@ before it:
 No lookup sees a half-written rule, because the rule cannot match until step 5.
 Every update from a hit before step 1 reaches the bank queue ahead of the clear
 of step 3, so the new rule starts with zero counts and a clear burst flag, and it can
-flip only after its threshold is written in step 4.
+flip only after its threshold is written in step 4. A threshold of 0 flips the
+rule at step 4 itself, so such a rule takes its burst action from its first
+hit.
 
 
 Match partition ports
@@ -765,8 +838,9 @@ in cycle *u* to an empty queue is made in cycle *u* + 3, and a flip it sends is
 on ``flip_*`` in cycle *u* + 5.
 
 The tick on ``tick`` in cycle *t* is counted at edge *t* + 1. A close at that
-edge makes the entries untouched for operations made in cycle *t* + 1 and later,
-and its close message is on ``flip_*`` of every stage in cycle *t* + 2. The
+edge makes the entries untouched for operations made in cycle *t* + 2 and later,
+and its close message is on ``flip_*`` of every stage in cycle *t* + 2. An
+operation made in cycle *t* + 1 still falls in the old window. The
 close message carries the new epoch in ``flip_epoch``. A flip carries the epoch
 of the window in which its operation was made, and the epoch is 0 after reset.
 
@@ -847,18 +921,19 @@ Install write against lookups
 Threshold write against updates
    The write is ordered with the updates to the entry as a read is. Updates ahead
    of it are tested against the old threshold and updates behind it against the
-   new one. The write itself makes the flip test, so lowering the threshold
-   below window_bytes flips the rule at once unless it has already flipped in
-   the window. A threshold write to an untouched entry finds window_bytes 0 and
-   cannot flip.
+   new one. The write itself makes the flip test, so a threshold at or below
+   window_bytes flips the rule at once unless it has already flipped in the
+   window. A threshold write to an untouched entry finds window_bytes 0, so it
+   flips only with a threshold of 0.
 
 Window close against flips in flight
    A flip made before the close carries the old epoch. If it reaches the stage
    before the close message, the close clears the flag it set. If it arrives
    after the close message, the stage ignores it because the epochs differ. An
-   operation made in the cycle of the close falls in the old window, and the
-   entry is untouched in the new one. A flip made after the close carries the
-   new epoch and always reaches its stage after the close message.
+   operation made in the cycle after the edge at which the close is counted
+   falls in the old window, and the entry is untouched in the new one. A flip
+   made after the close carries the new epoch and always reaches its stage
+   after the close message.
 
 Two frames at one ring node
    A frame that arrives while the node sends its response waits in the bypass

@@ -660,7 +660,8 @@ The RTL is frozen at commit ``31ffee7``, and from then on an RTL change needs
 a written reason. One change followed, in the top's ring crossing (commit
 ``bc2463f``), and the layout pass of ``runs/closure.rst`` took it up. The
 outlines below were fixed from the placed cell area of the frozen RTL and are
-the ones that every later run uses.
+the ones that every later run uses. Release 1.3 changes the flip test without
+touching the frozen RTL, by the ECO of `Threshold ECO of release 1.3`_.
 
 .. list-table:: Fixed outlines
    :header-rows: 1
@@ -896,3 +897,266 @@ written from the specification.
 
 The assertion ``crossing_latency`` at ``act_*`` checks the crossing latency in
 every run.
+
+
+Threshold ECO of release 1.3
+----------------------------
+
+Release 1.3 changes one rule: a rule flips when its window bytes reach the
+threshold instead of when they pass it (interface specification, Counters and
+bursts). Every update, flip and close keeps its cycle. The RTL, constraints and
+flow scripts of release 1.2 stay as they are, so make still rebuilds the release
+1.2 databases byte for byte. The change is kept as a patch in ``eco/``, which
+make applies to a copy of the RTL under ``build/``. A scripted ECO stage then
+takes the routed release 1.2 database of ``acl_counter`` to the release 1.3
+layout in a build folder of its own. The match partitions keep their release
+1.2 layouts, and the top is laid out again only if its own sign-off asks for it.
+
+RTL change
+~~~~~~~~~~
+
+Two assignments of ``counter_rmw`` change, the same in all eight banks.
+
+.. list-table:: Flip test in ``counter_rmw``
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Signal
+     - Release 1.2
+     - Release 1.3
+   * - ``threshold_reachable``
+     - ``threshold < 32'h7fff_ffff``
+     - ``threshold < 32'h8000_0000``, threshold bit 31 clear
+   * - ``crossed``
+     - reachable and the 33-bit sum ``>`` ``{1'b0, threshold}``
+     - reachable and the 33-bit sum ``>=`` ``{1'b0, threshold}``
+
+The test compares the sum of the window bytes and the length before
+saturation, which keeps the saturation out of the loop. That sum runs up to
+2\ :sup:`31` + 16,382, while the saturated window bytes stop at
+2\ :sup:`31` - 1, and the two agree on every threshold that the saturated count
+can reach. With ``>=`` the saturated count reaches a threshold of exactly
+2\ :sup:`31` - 1, so the bound of reachable thresholds moves up by one, to every
+threshold with bit 31 clear. A patch of the compare alone would never flip at
+2\ :sup:`31` - 1, and one without the bound would flip at thresholds of
+2\ :sup:`31` and more, which the specification disables.
+
+Registers and cells that change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``crossed`` reaches registers only through ``flip``, which feeds two groups in
+each bank's ``u_rmw``.
+
+.. list-table:: Registers whose next state changes, in each bank
+   :header-rows: 1
+   :widths: 24 10 26 40
+
+   * - Register
+     - Bits
+     - Next state
+     - Read by
+   * - ``result_burst[63]``, flip_sent
+     - 1
+     - ``sent_in`` or ``flip``
+     - the burst SRAM's write data, the forward select of the next operation
+       on the entry (as its ``sent_in``), ``write_burst[63]``, and the
+       counter's read response
+   * - ``message_valid``
+     - 4, one a stage
+     - a flip, or a rule clear outside the walk, for that stage
+     - the flip queue of that stage, whose count also sets the banks' hold
+
+That makes 40 registers in the eight banks. The rest of ``result_burst`` (the
+threshold and ``window_next``), ``result_counter``, ``message``, whose kind
+follows the clear alone, and the result's valid, kind, walk and entry keep their
+next state, as does every register outside the ``u_rmw`` units. The readers of
+the 40 registers keep their logic.
+
+The cells that change are the 33-bit compare, the reachability term and the
+gates from ``crossed`` through ``flip`` to the five registers, in each bank. The
+forward select and the window add feed the compare and keep their function, so
+the patch takes their outputs as they stand. Nothing changes in the bank queues,
+the input register and crossbar, the window unit and its touched flags, the
+config node, the flip queues, the feedthrough, the scan chains, the clock tree
+or the SRAM wrappers.
+
+A 33-bit compare with its reachability term maps to about 100 cells with the
+project's synthesis script and library (98 with ``>=`` and 100 with ``>``,
+synthesized as a unit of its own). The patch is therefore expected at about 100
+new cells a bank, 800 in all, with about as many old cells swept. Where the
+derivation can cut only at the inputs of the window add, the add comes with the
+compare and the patch doubles to about 1,600 cells. Either fits in the free
+area, since the placed counter uses 57.8% of its core.
+
+Synthesis of the whole partition is not structurally stable against this
+change. A trial synthesis of the patched copy with the unchanged script gave
+42,254 cells against 42,507, and 12,382 of the 14,090 registers had a
+differently built fan-in cone, although only the 40 above change function. The
+patch is therefore derived by function. Its registers are those whose next
+state differs, and their cones are cut where a net of the new netlist is proved
+equal to a net of the routed one. A patch of more than about 1,600 cells means
+that the cut failed, and it is examined before layout.
+
+What the ECO keeps
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Rule
+   * - Ports and pins
+     - Every port, pin shape, layer and pin order. The abstract's pins are
+       compared with those of release 1.2 and must be identical.
+   * - Outline and grid
+     - 220.482 x 110.430 um and the power grid as routed.
+   * - Clock tree
+     - Every clock buffer and clock gate, so the SRAM clock leads and the
+       register insertion stay as in release 1.2.
+   * - Start cells
+     - Every cell of the routed database keeps its place and is locked. The
+       repair may resize a start cell in place, and each one is counted in
+       the patch.
+   * - Scan
+     - No flop is added or removed, so the 64 chains keep their order and
+       length.
+   * - Other levels
+     - The match partitions keep their layouts. The top keeps its own unless
+       its sign-off asks for a new one.
+
+ECO stage
+~~~~~~~~~
+
+The stage runs on the routed release 1.2 database of the counter:
+
+1. Apply the patch to a copy of the RTL and synthesize it with the unchanged
+   script and options.
+2. Prove the new netlist equal to the patched RTL.
+3. Derive the patch from the 40 registers' cones as above, insert it into the
+   routed netlist, and sweep the cells left without a load.
+4. Place the new cells with every other cell locked.
+5. Reroute the changed nets incrementally on M1 to M6.
+6. Repair setup and hold on the new cells and the changed nets first.
+7. Fill, extract, and write the GDS, netlist, SPEF, timing views and abstract.
+8. Sign off ``acl_counter`` on the ECO build, then sign off the top with the
+   new counter views.
+
+.. list-table:: Checks of the ECO build
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Bar
+   * - ECO netlist against the patched RTL
+     - proved equal
+   * - ECO netlist against the routed release 1.2 netlist
+     - differs at the 40 registers and nowhere else
+   * - start cells moved
+     - none, with every start cell resized in place listed
+   * - abstract pins against release 1.2
+     - identical
+   * - hold on new cells and changed nets, fast corner
+     - 10 ps or more, the rule of the partitions' routed ECO stage
+   * - sign-off of ``acl_counter``
+     - SIGNOFF PASS, with DRC markers and router violations at 0
+
+Read-modify-write loop timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures before the ECO come from the routed release 1.2 layout of the
+counter as timed in its record run, in ``func`` at the slow corner. The loop's
+worst path starts at bank 1's ``forward_new``, the compute register that steers
+the forward select, and ends at ``message_valid[2]`` through the window add and
+the compare. Its launch clock arrives at 291 ps and its capture clock at
+220 ps. Of the 822 ps from the launch edge to the D pin, the register takes
+125 ps, the forward select with its buffer 205 ps, the low bits of the window
+add 150 ps, and the carry and compare chain 342 ps in nine cells. The worst
+``message_valid`` paths of the other banks have 57.5 to 122.6 ps of slack, and
+the 40 changed registers have 52.3 ps of hold slack or more at the fast
+corner.
+
+The ``>=`` compare has the depth of ``>``. Where ``a > b`` is the carry out of
+``a`` + ~\ ``b`` with a carry in of 0, ``a >= b`` takes a carry in of 1, so the
+change sits at the low end of the carry chain, or as an equality term beside
+it, and not in the chain's length. The reachability term shrinks from a 32-bit
+compare against 2\ :sup:`31` - 1 to bit 31 alone. The loop is therefore
+expected to keep its slack within one cell delay, about 35 ps at the slow
+corner. New cells placed away from their bank's logic would add wire, which the
+repair takes first. The last column is filled from the ECO run's record and
+holds no figure until then.
+
+.. list-table:: Loop slack before and after the ECO (``func``, slow corner)
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Path
+     - Release 1.2
+     - Release 1.3, expected
+     - Release 1.3, measured
+   * - ``forward_new`` to ``message_valid[2]``, bank 1, the loop's worst
+     - +55.9 ps
+     - about +56 ps, at least +21 ps
+     - open, from the ECO run
+   * - ``forward_new`` to ``result_burst[63]``, bank 1
+     - +92.2 ps
+     - about +92 ps
+     - open, from the ECO run
+   * - ``result_burst[0]`` to ``message_valid[2]``, bank 6
+     - +76.3 ps
+     - about +76 ps
+     - open, from the ECO run
+   * - burst SRAM read data to ``message_valid[2]``, bank 2
+     - +143.1 ps
+     - about +143 ps
+     - open, from the ECO run
+   * - ``forward_old`` to ``result_counter[63]``, bank 4, the counter add
+     - +98.0 ps
+     - unchanged
+     - open, from the ECO run
+   * - partition's worst, ``scan_in[20]`` to a touched flag's scan input
+     - +8.0 ps
+     - unchanged
+     - open, from the ECO run
+   * - patch, new cells and start cells resized in place
+     - no patch
+     - about 800, at most 1,600
+     - open, from the ECO run
+
+Hazards
+~~~~~~~
+
+A threshold of 0 flips at its own write, even with no bytes counted, and on the
+first update or threshold write of every window, an update of length 0
+included. A rule installed with threshold 0 is therefore in burst before its
+enable bit is set. The change still gives at most one flip per rule a window,
+so the close rate up to which the flip queues never hold the banks is
+unchanged, even with every rule at 0.
+
+Software that carries its release 1.2 thresholds over adds 1 to each, except
+to all ones, which stays all ones. All ones plus one wraps to 0, which would put
+the rule in burst in every window.
+
+The reset walk and the rule clear still write an all-ones threshold, which
+never flips under either test, so the faults that the design review found with
+zero thresholds after the walk and after a clear stay fixed. A zero threshold in
+either place would now burst every rule on its first update of every window,
+whatever its length.
+
+The bound of reachable thresholds and the compare change together. Only a
+saturated window tells them apart, and saturating one takes 2\ :sup:`31` - 1
+bytes with no close between them, such as 131,080 updates of 16,383 bytes and
+one of 7. The testbench's model takes the test of the release it runs against,
+since a model of the other release fails at every case of exact equality.
+
+A read is the one operation without a flip test. A read that comes first in a
+window on an entry with threshold 0 leaves window bytes at the threshold with
+flip_sent 0 until the next update or threshold write, so a check that takes one
+for the other fails there.
+
+Before release 1.3 the specification placed the update made in the cycle after
+a close is counted in the new window, where the RTL of every release keeps it
+in the old one. The corrected edge holds for both releases. An update made in
+that cycle that reaches the threshold flips in the old window, and its flip
+arrives after the close message and is ignored (interface specification,
+Counters and bursts).
