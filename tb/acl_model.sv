@@ -433,11 +433,14 @@ package acl_model;
       bit [255:0] vector;
       bit [255:0] doubt;
       bit [5:0] key;
+      bit [257:0] padded;
       vector = enable[s];
       for (int r = RULES; r < 256; r++) vector[r] = 1'b0;
       doubt = '0;
+      // offset 63 takes two zero bits above the header, and Verilator reads whatever lies past a vector
+      padded = {2'b00, header};
       for (int f = 0; f < FIELDS; f++) begin
-        key = header[4 * int'(profile[s][f]) +: 6];
+        key = padded[4 * int'(profile[s][f]) +: 6];
         if (!field_known[s][f][key]) doubt = vector;
         vector = vector & field[s][f][key];
       end

@@ -1350,6 +1350,223 @@ module manas_acl_tb;
     end
   endtask
 
+  // Field reads. Each stage takes the field values of three headers in its own field SRAM words: rule k
+  // accepts only those of header k, and a catch-all rule above them accepts all three. A header then
+  // hits rule k in every stage, and one that takes a single field from another header hits the
+  // catch-all in that stage alone. Sent back to back, they show a field SRAM that reads for a
+  // neighbouring header or keeps a stale or unwritten word. The test rewrites the profiles and field
+  // words under the run's rule set, so it comes last in its run.
+  localparam int FIELD_HEADERS = 3;
+  bit [255:0] field_header [FIELD_HEADERS];
+  int field_rule [STAGES][FIELD_HEADERS + 1];
+  bit [5:0] field_offset [STAGES][FIELDS];
+
+  typedef struct {
+    int base;
+    int stage;
+    int field;
+    int donor;
+  } field_case_t;
+
+  function automatic bit [5:0] field_value(bit [255:0] header, int s, int f);
+    bit [257:0] padded;
+    padded = {2'b00, header};
+    return padded[4 * int'(model.profile[s][f]) +: 6];
+  endfunction
+
+  // an entry that no traffic of the run has touched, with no threshold and no burst flag
+  function automatic bit untouched_rule(int s, int r);
+    int e;
+    e = s * 256 + r;
+    return r < RULES && !rules.active[s][r] && !model.enable[s][r] && model.threshold[e] == ALL_ONES &&
+           !model.threshold_busy[e] && model.history[e].size() == 1 && model.history[e][0].packets == 0;
+  endfunction
+
+  // four rules of one residue in one piece per stage, so that every stage updates a bank of its own
+  function automatic bit choose_field_rules();
+    int first;
+    int residue;
+    int found;
+    first = random.range(0, 7);
+    for (int step = 0; step < 8; step++) begin
+      residue = (first + step) % 8;
+      found = 0;
+      for (int s = 0; s < STAGES; s++) begin
+        bit placed;
+        placed = 0;
+        for (int piece = 0; piece < 4 && !placed; piece++) begin
+          int free [$];
+          for (int m = 0; m < 8; m++) if (untouched_rule(s, 64 * piece + 8 * m + residue)) free.push_back(64 * piece + 8 * m + residue);
+          if (free.size() > FIELD_HEADERS) begin
+            free.shuffle();
+            free = free[0:FIELD_HEADERS];
+            free.sort();
+            // the catch-all takes the highest index, so that it never shadows a header's own rule
+            field_rule[s][FIELD_HEADERS] = free[FIELD_HEADERS];
+            free = free[0:FIELD_HEADERS - 1];
+            free.shuffle();
+            for (int k = 0; k < FIELD_HEADERS; k++) field_rule[s][k] = free[k];
+            placed = 1;
+          end
+        end
+        if (placed) found++;
+      end
+      if (found == STAGES) return 1;
+    end
+    return 0;
+  endfunction
+
+  // A field on an even offset reads bits [5:0] of its slot byte, and one on an odd offset bits [7:4] and
+  // the low two bits of the next slot. The headers share bits [5:4] and [1:0] of every slot and differ in
+  // bits [3:2] and [7:6], so each offset owns two bits, and every field of the 40 has an offset of its own.
+  function automatic void choose_field_headers();
+    int offsets [$];
+    int even [$];
+    int odd [$];
+    bit [1:0] low;
+    bit [1:0] middle;
+    for (int i = 0; i < 32; i++) begin
+      even = '{0, 1, 2, 3};
+      odd = '{0, 1, 2, 3};
+      even.shuffle();
+      odd.shuffle();
+      low = 2'(random.next());
+      middle = 2'(random.next());
+      for (int k = 0; k < FIELD_HEADERS; k++) field_header[k][8 * i +: 8] = {2'(odd[k]), middle, 2'(even[k]), low};
+    end
+    for (int p = 0; p < 64; p++) offsets.push_back(p);
+    offsets.shuffle();
+    for (int s = 0; s < STAGES; s++)
+      for (int f = 0; f < FIELDS; f++) field_offset[s][f] = 6'(offsets[s * FIELDS + f]);
+  endfunction
+
+  function automatic bit [255:0] case_header(field_case_t c);
+    bit [255:0] header;
+    int p;
+    header = field_header[c.base];
+    if (c.stage >= 0) begin
+      p = int'(field_offset[c.stage][c.field]);
+      header[8 * (p / 2) + (p % 2 == 0 ? 2 : 6) +: 2] = field_header[c.donor][8 * (p / 2) + (p % 2 == 0 ? 2 : 6) +: 2];
+    end
+    return header;
+  endfunction
+
+  // the winner of each stage must follow the case, or the case tests nothing
+  function automatic bit case_decides(field_case_t c);
+    bit [3:0] hit;
+    bit [31:0] index;
+    bit unknown;
+    model.lookup(case_header(c), hit, index, unknown);
+    if (unknown || hit != 4'hf) return 0;
+    for (int s = 0; s < STAGES; s++)
+      if (int'(index[8*s +: 8]) != field_rule[s][s == c.stage ? FIELD_HEADERS : c.base]) return 0;
+    return 1;
+  endfunction
+
+  // cases in a random order, each on another header than the one before, with up to most_idle empty cycles after each
+  task automatic plan_field_cases(field_case_t cases [$], int most_idle);
+    planned_t p;
+    int previous;
+    int pick;
+    cases.shuffle();
+    previous = -1;
+    while (cases.size() > 0) begin
+      pick = 0;
+      for (int i = 0; i < cases.size(); i++) begin
+        if (cases[i].base != previous) begin
+          pick = i;
+          break;
+        end
+      end
+      previous = cases[pick].base;
+      p.valid = 1;
+      p.header = case_header(cases[pick]);
+      p.length = 14'(random.range(64, 1518));
+      plan.push_back(p);
+      cases.delete(pick);
+      p.valid = 0;
+      repeat (random.range(0, most_idle)) plan.push_back(p);
+    end
+  endtask
+
+  task automatic run_field_reads();
+    longint begin_cycle;
+    int writes;
+    longint ready_low;
+    int blind;
+    field_case_t c;
+    field_case_t cases [$];
+    field_case_t spaced [$];
+
+    drain();
+    generate_mode = GENERATE_IDLE;
+    begin_cycle = cycle;
+    writes = ring_requests;
+    if (!choose_field_rules()) begin
+      fail("no four untouched rules of one residue in every stage for the field read test");
+      return;
+    end
+    choose_field_headers();
+
+    // profiles, then the words of header k with rule k and the catch-all
+    for (int s = 0; s < STAGES; s++) begin
+      bit [255:0] enable;
+      for (int f = 0; f < FIELDS; f++)
+        if (model.profile[s][f] != field_offset[s][f]) write_register(match_address(s, 'h10 + f), 64'(field_offset[s][f]));
+      for (int k = 0; k < FIELD_HEADERS; k++) begin
+        bit [255:0] word;
+        word = '0;
+        word[field_rule[s][k]] = 1;
+        word[field_rule[s][FIELD_HEADERS]] = 1;
+        load_staging(s, word);
+        for (int f = 0; f < FIELDS; f++)
+          write_register(match_address(s, 'h400 + 64 * f + int'(field_value(field_header[k], s, f))), '0);
+      end
+      enable = model.enable[s];
+      for (int k = 0; k <= FIELD_HEADERS; k++) begin
+        write_action(s, field_rule[s][k]);
+        enable[field_rule[s][k]] = 1;
+      end
+      write_enable(s, enable);
+    end
+    note($sformatf("field read rules set up in %0d cycles and %0d requests", cycle - begin_cycle, ring_requests - writes));
+
+    // every header 40 times, and every field of every stage taken from each other header
+    blind = 0;
+    for (int k = 0; k < FIELD_HEADERS; k++) begin
+      c.base = k;
+      c.stage = -1;
+      c.field = 0;
+      c.donor = k;
+      repeat (40) cases.push_back(c);
+      for (int s = 0; s < STAGES; s++) begin
+        for (int f = 0; f < FIELDS; f++) begin
+          for (int j = 0; j < FIELD_HEADERS; j++) begin
+            if (j == k) continue;
+            c.stage = s;
+            c.field = f;
+            c.donor = j;
+            cases.push_back(c);
+          end
+        end
+      end
+    end
+    foreach (cases[i]) if (!case_decides(cases[i])) blind++;
+    if (blind > 0) fail($sformatf("field read test: %0d cases where the winners do not follow the header", blind));
+
+    // back to back, then with empty cycles between headers
+    ready_low = ready_low_cycles;
+    plan_field_cases(cases, 0);
+    wait (plan.size() == 0);
+    traffic(2);
+    if (ready_low_cycles != ready_low) fail($sformatf("hdr_ready low %0d cycles in the back-to-back field headers", ready_low_cycles - ready_low));
+    cases.shuffle();
+    for (int i = 0; i < 60; i++) spaced.push_back(cases[i]);
+    plan_field_cases(spaced, 3);
+    play_plan(HEADER_TO_ACTION + 10);
+    drain();
+  endtask
+
   task automatic run_same_rule();
     int s;
     int r;
@@ -3213,7 +3430,10 @@ module manas_acl_tb;
     // run inlined into this process, one C++ function took minutes to compile
     case (test)
       "workload": fork run_workload(); join
-      "same_index": fork run_same_index(); join
+      "same_index": begin
+        fork run_same_index(); join
+        fork run_field_reads(); join
+      end
       "same_rule": fork run_same_rule(); join
       "bank_stall": fork run_bank_stall(); join
       "install": fork run_install(); join
