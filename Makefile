@@ -25,6 +25,7 @@ include tools/tools.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/eco.mk
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) bench signoff-early $(addprefix signoff-early-,$(LEVELS)) \
 	check validate ci signoff FORCE
