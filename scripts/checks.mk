@@ -20,18 +20,23 @@ check-own:
 # macro views and models of each level
 CHECK_LEFS_acl_match = $(SRAM_LEFS_acl_match)
 CHECK_LEFS_acl_counter = $(SRAM_LEFS_acl_counter)
-CHECK_LEFS_manas_acl = build/acl_match/acl_match.lef build/acl_counter/acl_counter.lef
-CHECK_LIBS_manas_acl = build/acl_match/acl_match_slow.lib build/acl_counter/acl_counter_slow.lib
+CHECK_LEFS_manas_acl = $(call level_dir,acl_match)/acl_match.lef $(call level_dir,acl_counter)/acl_counter.lef
+CHECK_LIBS_manas_acl = $(call level_dir,acl_match)/acl_match_slow.lib $(call level_dir,acl_counter)/acl_counter_slow.lib
 CHECK_MODELS_acl_match = models/fakeram7_64x256.sv models/fakeram_256x64.sv
 CHECK_MODELS_acl_counter = models/fakeregfile_128x64.sv
 CHECK_MODELS_manas_acl = $(CHECK_MODELS_acl_match) $(CHECK_MODELS_acl_counter)
 CHECK_BLOCKS_manas_acl = acl_match acl_counter
 
+# A level's build folder and sign-off run, which LEVEL_DIR_<level> and SIGNOFF_NAME_<level> move, as
+# for the counter's ECO.
+level_dir = $(or $(LEVEL_DIR_$(1)),build/$(1))
+signoff_name = $(or $(SIGNOFF_NAME_$(1)),$(1))
+
 # A level's layout is its final one once that exists, else its placement. Its netlist is the
 # flow's own, else one written here from the layout. LAYOUT_<level> and NETLIST_<level>_CHECK
 # name others.
-check_layout = $(or $(LAYOUT_$(1)),$(firstword $(wildcard build/$(1)/6_final.def) build/$(1)/3_place.def))
-check_netlist = $(or $(NETLIST_$(1)_CHECK),$(if $(LAYOUT_$(1)),,$(firstword $(wildcard build/$(1)/6_final.v build/$(1)/3_place.v))), \
+check_layout = $(or $(LAYOUT_$(1)),$(firstword $(wildcard $(call level_dir,$(1))/6_final.def) $(call level_dir,$(1))/3_place.def))
+check_netlist = $(or $(NETLIST_$(1)_CHECK),$(if $(LAYOUT_$(1)),,$(firstword $(wildcard $(call level_dir,$(1))/6_final.v $(call level_dir,$(1))/3_place.v))), \
 	$(CHECKS_DIR)/netlist/$(patsubst build/%.def,%,$(call check_layout,$(1))).v)
 
 # only the files that the checks write are made here; with none left, make is not called at all,
@@ -89,13 +94,14 @@ FLAT_VAR_acl_match = MATCH
 FLAT_VAR_acl_counter = COUNTER
 FLAT_LEVELS = manas_acl acl_match acl_counter
 
-signoff_spef = $(firstword $(wildcard build/signoff/$(1)/parasitics/$(FLAT_TAG_$(2)).spef build/signoff/$(1)/parasitics/$(2).spef))
-flat_signoff = $(and $(wildcard build/signoff/$(1)/layout/final.v),$(call signoff_spef,$(1),$(2)))
-flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(if $(LAYOUT_$(1)),,$(if $(call flat_signoff,$(1),$(2)),build/signoff/$(1)/layout/final.v)), \
+signoff_spef = $(firstword $(wildcard build/signoff/$(call signoff_name,$(1))/parasitics/$(FLAT_TAG_$(2)).spef \
+	build/signoff/$(call signoff_name,$(1))/parasitics/$(2).spef))
+flat_signoff = $(and $(wildcard build/signoff/$(call signoff_name,$(1))/layout/final.v),$(call signoff_spef,$(1),$(2)))
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(if $(LAYOUT_$(1)),,$(if $(call flat_signoff,$(1),$(2)),build/signoff/$(call signoff_name,$(1))/layout/final.v)), \
 	$(call check_netlist,$(1)))
 flat_spef = $(firstword $(FLAT_SPEF_$(1)) $(if $(FLAT_NETLIST_$(1)),none) \
 	$(if $(LAYOUT_$(1)),,$(if $(call flat_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)))) \
-	$(if $(filter build/$(1)/6_final.v,$(call check_netlist,$(1))),build/$(1)/6_final.spef) \
+	$(if $(filter $(call level_dir,$(1))/6_final.v,$(call check_netlist,$(1))),$(call level_dir,$(1))/6_final.spef) \
 	$(CHECKS_DIR)/netlist/$(patsubst build/%.def,%,$(call check_layout,$(1))).spef)
 
 $(CHECKS_DIR)/netlist/%.spef: build/%.def scripts/flat_timing.tcl
@@ -125,3 +131,14 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: FORCE
 	  $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	  status=$$?; grep -h "^PASS\|^FAIL\|^netlist\|^parasitics" $(FLAT_DIR)/$*.log || tail -n 5 $(FLAT_DIR)/$*.log; \
 	  grep -q "^PASS flat" $(FLAT_DIR)/$*.log && exit $$status || exit 1
+
+# The same checks on the counter's ECO build and the top with it. The match partition is unchanged
+# and its own checks are those of the release build.
+ECO_CHECK_SETTINGS = CHECKS_DIR=build/checks_eco FLAT_DIR=build/flat_eco CHECK_LEVELS='acl_counter manas_acl' \
+	LEVEL_DIR_acl_counter=$(ECO_BUILD) SIGNOFF_NAME_acl_counter=acl_counter_eco SIGNOFF_NAME_manas_acl=manas_acl_eco \
+	FOUR_STATE_DIR=build/checks_eco/four_state \
+	FOUR_STATE_FILES='$(addprefix $(ECO_SRC)/,$(FILES_manas_acl) $(MODEL_FILES)) tests/cases/four_state_tb.sv'
+.PHONY: check-own-eco
+check-own-eco:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-source
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-own $(ECO_CHECK_SETTINGS)
