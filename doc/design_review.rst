@@ -301,3 +301,145 @@ queues, but it needs eight read ports on that buffer, so the queues keep full
 entries and the counter's size was corrected instead (DR-9). A background scrub
 for DR-3 was replaced by the per-entry flag, which needs no minimum window
 length.
+
+
+Review of the threshold ECO
+---------------------------
+
+The specification and the plan of release 1.3 were reviewed in one independent
+pass, from the requirements, the specification and the plan alone, and gave
+EC-1 to EC-10. EC-1 is not a fault of either release, and EC-2 and EC-7 are
+gaps of the plan's wording that the RTL already covers. The specification and
+the plan have been corrected for every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 32 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - Window length 1, and ``tick`` high in two consecutive cycles, so that
+       closes are counted at edges *t* + 1 and *t* + 2. An update made in
+       cycle *t* + 1 flips in the old window. Taking the second close to go
+       ahead of that flip, the flip reaches the stage after both close
+       messages, finds its epoch equal again and sets the flag in the window
+       after next.
+     - minor, wording
+     - Not a fault of either release. The flip is made in cycle *t* + 1 and
+       the second close in cycle *t* + 2. A bank's message enters the flip
+       queue one cycle after its operation and the close in its own cycle,
+       and the queue writes the bank messages of a cycle ahead of the close,
+       so the flip leaves between the two close messages and is ignored. The
+       specification now says in which cycle a close is made, that a close
+       goes behind the flips made in the cycle before it, and gives this case
+       among the flips in sequence. The design is not changed.
+     - No run tests two closes at consecutive edges with a flip between
+       them. Open.
+   * - EC-2
+     - The plan did not limit ``flip`` to updates and threshold writes.
+       Without that gate, a burst word read first in a window at threshold 0
+       would find 0 >= 0, return flip_sent 1 and send a flip.
+     - minor, wording
+     - The RTL already gates it. ``flip`` is ``crossed`` and not
+       ``sent_in``, for an update or a threshold write only. A rule clear
+       sends a clear message outside the walk, and a read never flips. The
+       plan's RTL change now states the gate.
+     - ``burst`` of the patched testbench, its read first in a window at
+       threshold 0
+   * - EC-3
+     - No planned run exercised what the ECO changes: an update reaching the
+       threshold exactly, threshold writes at and below the window bytes,
+       threshold 0 on an untouched entry, and a saturated window, which takes
+       131,081 updates with no close.
+     - serious
+     - The patched testbench's ``burst`` run takes directed cases of
+       equality, threshold writes above, at and below the bytes, threshold 0
+       on untouched entries and with updates of length 0, back-to-back
+       updates, a close and a clear. Each testbench must fail on the other
+       release's RTL. The plan lists the cases.
+     - ``burst`` run of the patched testbench (``eco/threshold_equal.patch``).
+       The saturated window (2\ :sup:`31` - 1 bytes, 131,081 updates) is to
+       be confirmed.
+   * - EC-4
+     - A rule installed with threshold 0 was said to burst from its first
+       hit. After a close the flag is clear, and the first hit of the new
+       window reads its flag before its own update flips the rule.
+     - minor
+     - The specification now gives the first hit in the window of step 4, and
+       in a later window the header accepted 7 edges after that window's
+       first hit.
+     - ``bank_stall`` and ``idle_windows``, with thresholds from 0 checked at
+       ``act_*`` by the model. No run installs a rule with threshold 0 across
+       a close.
+   * - EC-5
+     - "At most one flip per rule a window" and the 257-cycle close rate
+       failed with a rule clear, which resets flip_sent. 256 rules at
+       threshold 0 and one reinstall give 259 messages in 257 cycles.
+     - minor
+     - At most one flip per rule between two closes unless the rule is
+       cleared. The 257-cycle bound is given without rule clears, in the
+       specification and the plan.
+     - ``idle_windows``, its closes 257 cycles apart. The bound with rule
+       clears is not tested.
+   * - EC-6
+     - "Everything else in this document holds for both releases" was false
+       for the sentences that give threshold values: a threshold write at or
+       below the bytes, 0 on an untouched entry, and install step 4 with 0.
+     - minor
+     - The specification states that threshold values are those of release
+       1.3, that *T* acts as *T* + 1 in release 1.2, and what that makes of
+       the three cases.
+     - the release 1.2 testbench, and each testbench failing on the other
+       release's RTL
+   * - EC-7
+     - The plan opened a register file's write clock only for an update or
+       the walk, while a read on an untouched entry must write back its
+       masked burst word.
+     - minor, wording
+     - Every operation, reads included, writes both words back, since the
+       write enable is the result register's valid bit. The plan's gate table
+       now lists update, read, threshold write, rule clear and the walk's
+       clears.
+     - ``read_race``, and ``burst`` of the patched testbench, its read first
+       at threshold 0
+   * - EC-8
+     - Figures disagreed: the counter at 55.9% and 57.8%, a loop estimate
+       with the SRAM read data as its longest part against a routed worst
+       path from ``forward_new`` (+55.9 ps, the read data at +143.1 ps), a
+       32-bit compare that is 33 bits wide, and a loop said to close at the
+       result register whose worst path ends at ``message_valid``.
+     - minor
+     - The plan gives the routed breakdown of the worst loop path beside the
+       first estimate, the 33-bit compare, the message valids as ends of the
+       compare outside the loop, and 55.9% as placed and 57.8% as the
+       sign-off figure of the routed release 1.2 counter.
+     - the release 1.2 record run, ``runs/acl_counter-place.rst``
+   * - EC-9
+     - The expected loop slack covered only a patch of about 800 cells, about
+       1,600 cells was both an accepted outcome and a failed cut, and
+       resizes counted against the same limit.
+     - minor
+     - The limits are the ECO's sign-off goals: at most 1,000 cells added and
+       1,000 removed, no start cell moved, resizes counted on their own. A
+       patch that brings the window add is a failed cut. The ECO build added
+       515 cells, removed 179, resized 170 in place and moved none, and it
+       reuses the routed window add.
+     - goals of the counter's ECO sign-off
+   * - EC-10
+     - The ECO's sign-off was not planned as the requirements ask: its own
+       configuration with the same limits, a ``[frozen]`` table, its own
+       targets, and the test change as a patch in ``eco/``.
+     - minor
+     - The plan maps what the ECO keeps to the ``[frozen]`` tables of
+       ``signoff/acl_counter_eco.toml`` (ports, pins, pin order, outline,
+       clock tree, and placement but for the 179 removed cells) and
+       ``signoff/manas_acl_eco.toml`` (the whole top), the checks'
+       bars to the goals (at most 0 moved, 1,000 added and 1,000 removed in
+       the counter, 0 of each at the top), and the model and testbench
+       change to ``eco/threshold_equal.patch``.
+     - sign-off of both ECO configurations, and the check that the committed
+       ``[frozen]`` table is the ECO stage's

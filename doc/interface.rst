@@ -172,8 +172,8 @@ ended. Otherwise it falls only when the ingress stops issuing and its two-entry
 skid buffer could overflow. The ingress stops for a counter stall (see
 `Counter partition ports`_) and leaves one empty slot in every 8 cycles while a
 configuration access to a field SRAM or an action SRAM is pending.
-Window closes at most once every 257 cycles never stop it (see
-`Counter partition ports`_).
+Window closes at most once every 257 cycles never stop it while no rule is
+cleared (see `Counter partition ports`_).
 
 Every accepted header produces exactly one cycle with ``act_valid`` high, and
 actions leave in the order of acceptance. A header accepted at edge *a* drives
@@ -285,12 +285,19 @@ holds, and then makes the entry touched. The four operations act as follows.
 The flip test sets flip_sent and sends a flip for the rule to its stage when
 window_bytes >= threshold and flip_sent is 0. This is the test of release 1.3,
 the ECO build. Release 1.2, the base RTL, flips only when window_bytes >
-threshold, so a threshold of *T* there acts as *T* + 1 in release 1.3, apart
-from all ones, which disables the burst in both. Everything else in this
-document holds for both releases. A rule flips at most once a window. Raising
-the threshold after a flip does not end the burst, and the burst ends at the
-next window close or rule clear. A match partition sets the rule's burst flag
-on a flip and clears it on a clear.
+threshold. Threshold values in this document are those of release 1.3, and in
+release 1.2 a threshold of *T* acts as *T* + 1 wherever it is compared, apart
+from all ones, which disables the burst in both. In release 1.2 a threshold
+write therefore flips the rule only when it is below window_bytes, a threshold
+write to an untouched entry never flips, and a threshold of 0 flips on the
+first update of at least one byte. The two releases differ in nothing else.
+
+Between two closes a rule flips at most once, unless it is cleared. A rule
+clear sets flip_sent to 0, so the rule can flip once more in the same window
+after its threshold is written again. Raising the threshold after a flip does
+not end the burst, and the burst ends at the next window close or rule clear.
+A match partition sets the rule's burst flag on a flip and clears it on a
+clear.
 
 .. list-table:: Flip test at its limits
    :header-rows: 1
@@ -381,6 +388,14 @@ cases below follow from the table, with threshold 300 and empty queues.
        own and flips with the new epoch. Headers accepted at edge *t* - 2 or
        later take the burst action. Each window has one flip. In release 1.2
        neither update flips.
+   * - The window length is 1, 250 bytes are counted, ``tick`` is high in
+       cycles *t* - 1 and *t*, so that the ticks sampled at edges *t* and
+       *t* + 1 each close a window, and the header accepted at edge *t* - 10
+       hits the rule with length 50.
+     - The update is made in cycle *t* + 1 and reaches 300 in the old window.
+       Its flip leaves behind the first close message and ahead of the
+       second, so the stage ignores it, and no header sees the flag. In
+       release 1.2 the update does not flip.
    * - An update reaches 300 and flips, and a rule clear follows it in the
        bank queue.
      - The clear sends its message behind the flip, so the stage ends with
@@ -590,7 +605,9 @@ Every update from a hit before step 1 reaches the bank queue ahead of the clear
 of step 3, so the new rule starts with zero counts and a clear burst flag, and it can
 flip only after its threshold is written in step 4. A threshold of 0 flips the
 rule at step 4 itself, so such a rule takes its burst action from its first
-hit.
+hit in the window of step 4. In every later window the close clears the flag,
+the first hit of the window flips the rule again with its own update, and the
+burst action starts with the header accepted 7 edges after that hit.
 
 
 Match partition ports
@@ -837,27 +854,36 @@ oldest entry of its queue and makes one operation a cycle. An update presented
 in cycle *u* to an empty queue is made in cycle *u* + 3, and a flip it sends is
 on ``flip_*`` in cycle *u* + 5.
 
-The tick on ``tick`` in cycle *t* is counted at edge *t* + 1. A close at that
-edge makes the entries untouched for operations made in cycle *t* + 2 and later,
-and its close message is on ``flip_*`` of every stage in cycle *t* + 2. An
-operation made in cycle *t* + 1 still falls in the old window. The
-close message carries the new epoch in ``flip_epoch``. A flip carries the epoch
-of the window in which its operation was made, and the epoch is 0 after reset.
+The tick on ``tick`` in cycle *t* is counted at edge *t* + 1, and the close
+is made in cycle *t* + 1. It makes the entries untouched for operations made in
+cycle *t* + 2 and later, and its close message is on ``flip_*`` of every stage
+in cycle *t* + 2. An operation made in cycle *t* + 1 still falls in the old
+window. The close message carries the new epoch in ``flip_epoch``. A flip
+carries the epoch of the window in which its operation was made, and the epoch
+is 0 after reset.
 
 Each stage has a flip queue of 16 messages. The messages of a stage leave in the
-order in which they were made, one a cycle. In a cycle that makes a close
-together with flips or clears, the close goes first. Flips and clears made in
-the same cycle concern different rules, and their order is free. A clear leaves behind every
-flip made before it. Banks hold their operations while a flip queue lacks room,
-so no message is lost.
+order of the cycles in which they were made, one a cycle. A close goes ahead of
+the flips and clears made in its own cycle, and behind those made in the cycle
+before it. Flips and clears made in the same cycle concern different rules, and
+their order is free. A clear leaves behind every flip made before it. Banks
+hold their operations while a flip queue lacks room, so no message is lost.
 
-A stage makes at most one flip per rule in a window and one close message per
-close, and its flip queue sends one message a cycle. When successive closes are
-at least 257 cycles apart, the messages of a window never exceed its cycles, so
-the flip queues never hold the banks, whatever the thresholds. Up to this close
-rate the throughput of `Header and action`_ holds with every rule flipping in
-every window. At a higher close rate, such as a window length of 1 with a tick
-in every cycle, a flip queue can fill and hold the banks. Their queues then fill
+A flip therefore reaches its stage either ahead of the close of its window, or
+after that close and ahead of the next one. In the second case the epochs
+differ and the stage ignores it. This holds for closes at consecutive edges
+too, so no flip sets a flag in a later window.
+
+Between two closes a stage makes one close message and, for each rule that is
+not cleared, at most one flip, and its flip queue sends one message a cycle.
+When successive closes are at least 257 cycles apart and no rule is cleared,
+the messages of a window never exceed its cycles, so the flip queues never hold
+the banks, whatever the thresholds. A rule clear adds its clear message and
+lets its rule flip once more, so with rule clears the banks may hold for a few
+cycles even at this close rate. Up to this close rate the throughput of
+`Header and action`_ holds with every rule flipping in every window. At a
+higher close rate, such as a window length of 1 with a tick in every cycle, a
+flip queue can fill and hold the banks. Their queues then fill
 and ``upd_stall`` stops the ingress until the ticks slow down. No header,
 update, flip, clear or close is lost or repeated, and every count stays exact.
 

@@ -223,33 +223,48 @@ register stands between the partitions on this path, because the update and flip
 pins of every match partition face the counter across one channel.
 
 The read-modify-write loop of a bank runs from the result register through the
-forwarding select and the 36-bit adder back to the result register in one
-cycle. It cannot be pipelined, because back-to-back hits on one rule must count
-exactly. The select takes the SRAM data, the result register (the newer
-operation) or the write-in-progress register (the older one), because the
-two-port SRAM returns old data for a read in the cycle of a write to the same
-word. The window-bytes add and the threshold compare run beside the counter add.
-The estimate below uses the SRAM clock lead derived under Clocks.
+forwarding select and the adders back to the result register in one cycle. It
+cannot be pipelined, because back-to-back hits on one rule must count exactly.
+The select takes the SRAM data, the result register (the newer operation) or
+the write-in-progress register (the older one), because the two-port SRAM
+returns old data for a read in the cycle of a write to the same word. The
+31-bit window add and the 33-bit threshold compare run beside the 36-bit
+counter add. The compare ends at flip_sent in the result register and at the
+four message valids of the bank, which load in the same cycle as the result
+register but are not fed back.
 
-.. list-table:: Read-modify-write loop at the slow corner (estimate)
+The first estimate gave the loop 545 ps at the slow corner: 155 ps of SRAM read
+data (218 ps with the 10% derate, less the 85 ps lead of Clocks), 30 ps of
+select, 300 ps of add and compare, and 60 ps of setup and uncertainty. It took
+the read data as the longest part, so each bank's logic stands at its SRAM
+pins. The routed release 1.2 layout, as timed in its record run, splits the
+path differently. Its worst loop path starts at ``forward_new``, the compute
+register that steers the select, and ends at ``message_valid[2]`` of bank 1
+through the window add and the compare. The burst SRAM's read data reaches
+``message_valid[2]`` of bank 2 with 143.1 ps to spare.
+
+.. list-table:: Worst loop path, routed release 1.2 (``func``, slow corner)
    :header-rows: 1
    :widths: 60 20
 
    * - Step
      - ps
-   * - SRAM clock to output, 218 ps with the 10% derate, less the 85 ps lead
-     - 155
-   * - forwarding select
-     - 30
-   * - 31-bit add and 32-bit compare (longer than the 36-bit add)
-     - 300
-   * - setup and the 30 ps uncertainty
-     - 60
-   * - total against 1,000
-     - 545
-
-Each bank's logic stands at its SRAM pins, because the read data is the longest
-part of the loop.
+   * - launch clock at ``forward_new``
+     - 291
+   * - register, clock to output
+     - 125
+   * - forward select with its buffer
+     - 205
+   * - low bits of the window add
+     - 150
+   * - carry and compare chain, nine cells
+     - 342
+   * - arrival at the D pin
+     - 1,113
+   * - required, the capture clock at 1,220 ps less uncertainty and setup
+     - 1,168.9
+   * - slack
+     - +55.9
 
 
 Queues and throughput
@@ -322,8 +337,14 @@ window.
 The counter and every match partition hold an epoch bit, 0 after reset, which
 each close toggles. A flip carries the counter's epoch, and a match partition
 ignores a flip whose epoch differs from its own, so a flip made before a close
-never sets a flag in the next window. A close message is written ahead of the
-flips of its cycle.
+never sets a flag in the next window. A bank's message enters the flip queue
+from the result register, one cycle after its operation is made, while the
+close enters from the close register in the cycle that makes the close. The
+queue writes the bank messages of a cycle ahead of the close, so a close lies
+ahead of the flips made in its own cycle and behind those made in the cycle
+before. Every flip then reaches its stage before the close of its window or
+between that close and the next, also with closes at consecutive edges, and one
+epoch bit is enough.
 
 Each stage's flip queue holds 16 messages and sends one a cycle. In one cycle it
 can receive a message from each of the eight banks and the close. A bank
@@ -768,13 +789,18 @@ the register that already drives the port's enable pin as the gate's enable.
      - bank issue register, U2
    * - the same
      - ``wclk``
-     - a result to write, an update's or the reset walk's
+     - a result of any operation: update, read, threshold write, rule
+       clear, or a clear of the reset walk
      - result register, U4
 
 An SRAM therefore sees exactly the edges at which its enable was high, which
 are the only edges at which it reads or writes, and no cycle or result changes.
-The reset walk's clears pass the bank issue, compute and result registers like
-any update, so they open the write clock too. A gate's enable is timed like any
+Every operation writes both words of its entry back, a read included, because
+the write enable of both register files is the result register's valid bit. A
+read of an untouched entry therefore writes window_bytes 0 and flip_sent 0 with
+the stored threshold, and the counter word as it was. The reset walk's clears
+pass the bank issue, compute and result registers like any update, so they open
+the write clock too. A gate's enable is timed like any
 other path. It leaves its register at the register insertion and is captured at
 the gate's clock pin, which comes the SRAM lead and the gate's own delay
 earlier, at most about 155 ps at the slow corner. The enable therefore has the
@@ -906,11 +932,12 @@ Release 1.3 changes one rule: a rule flips when its window bytes reach the
 threshold instead of when they pass it (interface specification, Counters and
 bursts). Every update, flip and close keeps its cycle. The RTL, constraints and
 flow scripts of release 1.2 stay as they are, so make still rebuilds the release
-1.2 databases byte for byte. The change is kept as a patch in ``eco/``, which
-make applies to a copy of the RTL under ``build/``. A scripted ECO stage then
+1.2 databases byte for byte. The changes to the RTL, the reference model and the
+testbench are kept as one patch, ``eco/threshold_equal.patch``, which make
+applies to a copy of the sources under ``build/``. A scripted ECO stage then
 takes the routed release 1.2 database of ``acl_counter`` to the release 1.3
-layout in a build folder of its own. The match partitions keep their release
-1.2 layouts, and the top is laid out again only if its own sign-off asks for it.
+layout in a build folder of its own. The match partitions and the top keep
+their release 1.2 layouts, and only the top's merged GDS takes the ECO counter.
 
 RTL change
 ~~~~~~~~~~
@@ -940,6 +967,11 @@ can reach. With ``>=`` the saturated count reaches a threshold of exactly
 threshold with bit 31 clear. A patch of the compare alone would never flip at
 2\ :sup:`31` - 1, and one without the bound would flip at thresholds of
 2\ :sup:`31` and more, which the specification disables.
+
+The gate around the test does not change. ``flip`` is ``crossed`` and not
+``sent_in``, and only an update or a threshold write can raise it. A read makes
+no test and sends nothing. A rule clear sends a clear message instead, and the
+clears of the reset walk send no message at all.
 
 Registers and cells that change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -982,11 +1014,16 @@ or the SRAM wrappers.
 
 A 33-bit compare with its reachability term maps to about 100 cells with the
 project's synthesis script and library (98 with ``>=`` and 100 with ``>``,
-synthesized as a unit of its own). The patch is therefore expected at about 100
-new cells a bank, 800 in all, with about as many old cells swept. Where the
-derivation can cut only at the inputs of the window add, the add comes with the
-compare and the patch doubles to about 1,600 cells. Either fits in the free
-area, since the placed counter uses 57.8% of its core.
+synthesized as a unit of its own). The patch was therefore expected at about
+100 new cells a bank, 800 in all, with about as many old cells swept. The ECO's
+sign-off goals bound it at 1,000 cells added and 1,000 removed, with no start
+cell moved. A start cell that takes another flavour in place keeps its
+footprint, so resized cells are counted on their own and have no bound. A patch
+that has to bring the window add along with the compare, about 1,600 cells,
+misses the goals and is taken as a failed cut, to be examined before layout.
+The start database, the routed release 1.2 counter, is at 57.8% utilization in
+its sign-off record (55.9% at placement, before the clock tree and repair), so
+a patch within the goals fits in its free area.
 
 Synthesis of the whole partition is not structurally stable against this
 change. A trial synthesis of the patched copy with the unchanged script gave
@@ -994,53 +1031,84 @@ change. A trial synthesis of the patched copy with the unchanged script gave
 differently built fan-in cone, although only the 40 above change function. The
 patch is therefore derived by function. Its registers are those whose next
 state differs, and their cones are cut where a net of the new netlist is proved
-equal to a net of the routed one. A patch of more than about 1,600 cells means
-that the cut failed, and it is examined before layout.
+equal to a net of the routed one.
 
 What the ECO keeps
 ~~~~~~~~~~~~~~~~~~
 
+The ECO build is signed off with configurations of its own,
+``signoff/acl_counter_eco.toml`` and ``signoff/manas_acl_eco.toml``. Each
+includes the same locked limits file as its release 1.2 level, and adds a
+``[frozen]`` table against the release 1.2 layout and the ECO's goals. The
+counter's ``[frozen]`` table is generated from the ECO stage's list of changes
+into ``signoff/acl_counter_eco.frozen.toml``, and make fails when the committed
+table differs from the stage's.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 20 46 34
 
    * - Item
      - Rule
+     - Held by
    * - Ports and pins
      - Every port, pin shape, layer and pin order. The abstract's pins are
-       compared with those of release 1.2 and must be identical.
-   * - Outline and grid
-     - 220.482 x 110.430 um and the power grid as routed.
+       identical to those of release 1.2.
+     - ``[frozen]`` ports, pins and pin_order
+   * - Outline
+     - 220.482 x 110.430 um
+     - ``[frozen]`` outline
+   * - Power grid
+     - As routed. The stage routes signal nets only.
+     - the ECO stage
    * - Clock tree
      - Every clock buffer and clock gate, so the SRAM clock leads and the
        register insertion stay as in release 1.2.
+     - ``[frozen]`` clock_tree
    * - Start cells
-     - Every cell of the routed database keeps its place and is locked. The
-       repair may resize a start cell in place, and each one is counted in
-       the patch.
+     - Every cell of the routed database keeps its place, apart from the
+       cells that the patch removes. A cell may take another flavour of the
+       same footprint in place.
+     - ``[frozen]`` placement, excepting the 179 removed cells, and the goal
+       of 0 cells moved. Cells resized are reported.
+   * - Patch
+     - At most 1,000 cells added and 1,000 removed.
+     - goals on cells added and removed. Nets routed again are reported.
    * - Scan
      - No flop is added or removed, so the 64 chains keep their order and
        length.
-   * - Other levels
-     - The match partitions keep their layouts. The top keeps its own unless
-       its sign-off asks for a new one.
+     - the project's scan check
+   * - Top
+     - Ports, netlist, clock tree, placement, base layers on every layer
+       from V0 to V9, pins, pin order and outline, with no cell added,
+       removed or moved. Only its merged GDS takes the ECO counter.
+     - the top's ``[frozen]`` table and its goals of 0 cells added,
+       removed and moved
+   * - Match partitions
+     - Their release 1.2 layouts and views.
+     - the top's configuration, which names the release 1.2 views
 
 ECO stage
 ~~~~~~~~~
 
 The stage runs on the routed release 1.2 database of the counter:
 
-1. Apply the patch to a copy of the RTL and synthesize it with the unchanged
-   script and options.
+1. Apply the patch to a copy of the sources and synthesize the RTL with the
+   unchanged script and options.
 2. Prove the new netlist equal to the patched RTL.
-3. Derive the patch from the 40 registers' cones as above, insert it into the
-   routed netlist, and sweep the cells left without a load.
-4. Place the new cells with every other cell locked.
-5. Reroute the changed nets incrementally on M1 to M6.
-6. Repair setup and hold on the new cells and the changed nets first.
+3. Copy the 40 registers' next-state cones whole from the new netlist beside
+   the routed cells. The router's netlist update keeps every routed net that
+   it proves equal to a copied one, so the forward selects and the adders stay
+   as routed and only the new compare comes in. Cells left without a load are
+   removed.
+4. Place the new cells with every start cell locked.
+5. Route the nets whose pins changed again, incrementally.
+6. Take the cells of paths through the patch with less than 60 ps of setup at
+   the slow corner to the SLVT flavour in place, from the endpoint back, while
+   hold at the fast corner keeps 10 ps.
 7. Fill, extract, and write the GDS, netlist, SPEF, timing views and abstract.
-8. Sign off ``acl_counter`` on the ECO build, then sign off the top with the
-   new counter views.
+8. Sign off ``acl_counter`` on the ECO build, then the top on its release 1.2
+   layout with the new counter views and its GDS merged again.
 
 .. list-table:: Checks of the ECO build
    :header-rows: 1
@@ -1053,75 +1121,144 @@ The stage runs on the routed release 1.2 database of the counter:
    * - ECO netlist against the routed release 1.2 netlist
      - differs at the 40 registers and nowhere else
    * - start cells moved
-     - none, with every start cell resized in place listed
+     - none (goal)
+   * - cells added and removed
+     - 1,000 each or fewer (goals)
+   * - cells resized in place, nets routed again
+     - reported
    * - abstract pins against release 1.2
-     - identical
+     - identical (``[frozen]``)
    * - hold on new cells and changed nets, fast corner
      - 10 ps or more, the rule of the partitions' routed ECO stage
    * - sign-off of ``acl_counter``
      - SIGNOFF PASS, with DRC markers and router violations at 0
+   * - sign-off of ``manas_acl``
+     - SIGNOFF PASS, with no cell added, removed or moved (goals)
+
+.. list-table:: Patch of the ECO build
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Figure
+     - Count
+   * - nets proved equal by the router's netlist update
+     - 1,042
+   * - gates brought from the new netlist
+     - 305
+   * - signals mended by the netlist update
+     - 1
+   * - gate inputs moved by the netlist update
+     - 97
+   * - cells added, with 57 tie cells and 153 inverters
+     - 515
+   * - cells removed
+     - 179
+   * - start cells resized in place (flavour swaps of the same footprint)
+     - 170
+   * - start cells moved
+     - 0
+   * - nets routed again by the stage, and counted by sign-off
+     - 1,091, 1,268
+
+The patch reuses the routed window add, so the case of about 1,600 cells did
+not arise.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch changes the reference model's flip test to ``>=`` in one function.
+Its ``burst`` run takes directed cases on one rule, each checked against the
+model at ``act_*`` and by a read of the burst word:
+
+* an update reaching the threshold exactly, after one that stops one byte
+  short of it
+* the threshold reached on the second or third of back-to-back updates,
+  through both forwarding registers, and by updates two empty cycles apart
+* a close with the old window reaching the threshold before it, an update
+  made in cycle *t* + 2 reaching it alone after it, and an update made in
+  cycle *t* + 1 reaching it in the old window, whose flag no header may read
+* the threshold reached before a rule clear, on the first update after it,
+  and with a clear right behind the flipping update
+* threshold writes above, at and below the window bytes and of 0, writes of
+  1 and 0 on an untouched entry and of 0 at 0 bytes, an update of length 0 at
+  threshold 0, and a read first in a window at threshold 0
+* a window saturated at 2\ :sup:`31` - 1 bytes, against a threshold of
+  2\ :sup:`31` - 1, which flips on the update that reaches it, and one of
+  2\ :sup:`31` + 5, which does not, then further saturating updates and
+  threshold writes of 2\ :sup:`31` and all ones, which never flip, and of
+  2\ :sup:`31` - 1, which does
+
+Every run of the testbench is also run on the patched sources. The patched
+testbench must fail on the release 1.2 RTL, and the release 1.2 testbench on
+the patched RTL, so that each is seen to tell the two releases apart.
 
 Read-modify-write loop timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures before the ECO come from the routed release 1.2 layout of the
-counter as timed in its record run, in ``func`` at the slow corner. The loop's
-worst path starts at bank 1's ``forward_new``, the compute register that steers
-the forward select, and ends at ``message_valid[2]`` through the window add and
-the compare. Its launch clock arrives at 291 ps and its capture clock at
-220 ps. Of the 822 ps from the launch edge to the D pin, the register takes
-125 ps, the forward select with its buffer 205 ps, the low bits of the window
-add 150 ps, and the carry and compare chain 342 ps in nine cells. The worst
-``message_valid`` paths of the other banks have 57.5 to 122.6 ps of slack, and
-the 40 changed registers have 52.3 ps of hold slack or more at the fast
-corner.
+The figures before the ECO come from the routed release 1.2 layout as timed in
+its record run, whose worst loop path is given under Pipeline and latencies.
+The worst ``message_valid`` paths of the other banks had 57.5 to 122.6 ps of
+slack.
 
 The ``>=`` compare has the depth of ``>``. Where ``a > b`` is the carry out of
 ``a`` + ~\ ``b`` with a carry in of 0, ``a >= b`` takes a carry in of 1, so the
 change sits at the low end of the carry chain, or as an equality term beside
 it, and not in the chain's length. The reachability term shrinks from a 32-bit
-compare against 2\ :sup:`31` - 1 to bit 31 alone. The loop is therefore
+compare against 2\ :sup:`31` - 1 to bit 31 alone. The loop was therefore
 expected to keep its slack within one cell delay, about 35 ps at the slow
-corner. New cells placed away from their bank's logic would add wire, which the
-repair takes first. The last column is filled from the ECO run's record and
-holds no figure until then.
+corner, at about +56 ps and no less than +21 ps on the message registers.
 
-.. list-table:: Loop slack before and after the ECO (``func``, slow corner)
+The figures after come from the ECO build of the counter, signed off on the ECO
+layout with the sign-off checks slack, electrical and frozen alone. The timing
+of both runs is read from the sign-off run's layout, parasitics and effective
+constraints by ``scripts/loop_timing.tcl``. Each figure is the worst over the
+register group in all eight banks, setup in ``func`` at the slow corner and
+hold at the fast corner.
+
+.. list-table:: Loop slack before and after the ECO (ps)
    :header-rows: 1
-   :widths: 40 18 21 21
+   :widths: 40 15 15 15 15
 
-   * - Path
-     - Release 1.2
-     - Release 1.3, expected
-     - Release 1.3, measured
-   * - ``forward_new`` to ``message_valid[2]``, bank 1, the loop's worst
-     - +55.9 ps
-     - about +56 ps, at least +21 ps
-     - open, from the ECO run
-   * - ``forward_new`` to ``result_burst[63]``, bank 1
-     - +92.2 ps
-     - about +92 ps
-     - open, from the ECO run
-   * - ``result_burst[0]`` to ``message_valid[2]``, bank 6
-     - +76.3 ps
-     - about +76 ps
-     - open, from the ECO run
-   * - burst SRAM read data to ``message_valid[2]``, bank 2
-     - +143.1 ps
-     - about +143 ps
-     - open, from the ECO run
-   * - ``forward_old`` to ``result_counter[63]``, bank 4, the counter add
-     - +98.0 ps
-     - unchanged
-     - open, from the ECO run
-   * - partition's worst, ``scan_in[20]`` to a touched flag's scan input
-     - +8.0 ps
-     - unchanged
-     - open, from the ECO run
-   * - patch, new cells and start cells resized in place
-     - no patch
-     - about 800, at most 1,600
-     - open, from the ECO run
+   * - Registers
+     - Setup, release 1.2
+     - Setup, release 1.3
+     - Hold, release 1.2
+     - Hold, release 1.3
+   * - flip messages, ``u_rmw.message_valid``
+     - +55.9
+     - +14.7
+     - +52.3
+     - +20.5
+   * - flip_sent, ``u_rmw.result_burst[63]``
+     - +92.2
+     - +100.5
+     - +53.8
+     - +53.5
+   * - burst word, every bit of ``result_burst``
+     - +92.2
+     - +100.5
+     - +29.1
+     - +24.4
+   * - counter word, ``result_counter``
+     - +98.0
+     - +97.8
+     - +39.6
+     - +39.6
+   * - the partition's worst, on scan input paths
+     - +8.0
+     - +8.1
+     - +9.3
+     - +9.4
+
+The message registers lost 41 ps of setup, more than the cell delay expected,
+and end below the expected +21 ps. The derived patch joins the loop at the
+routed window adder's sum nets and the old compare's partial terms, which the
+release flow left in RVT because they had slack to spare, and the new compare
+chain of about ten gates of the resynthesized netlist follows them. The stage's
+flavour swaps, which keep 10 ps of hold at the fast corner, stopped at +14.7 ps
+on the worst message path. Hold on the changed registers stays above the 10 ps
+rule, and the partition's worst setup and hold, on the scan input paths, do not
+change.
 
 Hazards
 ~~~~~~~
@@ -1129,9 +1266,10 @@ Hazards
 A threshold of 0 flips at its own write, even with no bytes counted, and on the
 first update or threshold write of every window, an update of length 0
 included. A rule installed with threshold 0 is therefore in burst before its
-enable bit is set. The change still gives at most one flip per rule a window,
-so the close rate up to which the flip queues never hold the banks is
-unchanged, even with every rule at 0.
+enable bit is set. The change still gives at most one flip per rule between two
+closes, apart from a rule that is cleared, so the close rate up to which the
+flip queues never hold the banks is unchanged, even with every rule at 0
+(interface specification, Counter partition ports).
 
 Software that carries its release 1.2 thresholds over adds 1 to each, except
 to all ones, which stays all ones. All ones plus one wraps to 0, which would put
