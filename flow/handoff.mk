@@ -16,20 +16,27 @@ RC_RULES_fast ?= $(PLATFORM_DIR)/rcx_patterns.rules
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.tsv
 
+# Release 1.3 hands off the counter's ECO build and the top's GDS merged with it. The match
+# partition and the top's layout are those of release 1.2.
+HANDOFF_BUILD_acl_match = $(FLOW_BUILD)/acl_match
+HANDOFF_BUILD_acl_counter = $(FLOW_BUILD)/acl_counter_eco
+HANDOFF_BUILD_manas_acl = $(FLOW_BUILD)/manas_acl
+HANDOFF_GDS_manas_acl = $(FLOW_BUILD)/manas_acl_eco/6_final.gds
+
 # abstract and timing views: the partitions' from the flow, the top's written here
-HANDOFF_VIEWS_acl_match = $(FLOW_BUILD)/acl_match
-HANDOFF_VIEWS_acl_counter = $(FLOW_BUILD)/acl_counter
+HANDOFF_VIEWS_acl_match = $(HANDOFF_BUILD_acl_match)
+HANDOFF_VIEWS_acl_counter = $(HANDOFF_BUILD_acl_counter)
 HANDOFF_VIEWS_manas_acl = $(HANDOFF_WORK)/manas_acl
 
 # $(1) level
 define handoff_level
-HANDOFF_GDS_$(1) ?= $(FLOW_BUILD)/$(1)/6_final.gds
+HANDOFF_GDS_$(1) ?= $(HANDOFF_BUILD_$(1))/6_final.gds
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $$(HANDOFF_GDS_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(FLOW_BUILD)/$(1)/6_final.v
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_BUILD_$(1))/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -46,7 +53,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_VIEWS_$(1))/$(1)_%.lib
 	cp $$< $$@
 
 # parasitics of each corner, extracted in a session of its own
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(FLOW_BUILD)/$(1)/6_final.odb flow/lib/handoff.tcl flow/lib/kit.tcl
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_BUILD_$(1))/6_final.odb flow/lib/handoff.tcl flow/lib/kit.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	STAGE_IN=$$< RC_RULES=$$(RC_RULES_$$*) SPEF_OUT=$$@ THREADS=$(THREADS) \
 	  $(PNR) -exit -threads $(THREADS) flow/lib/handoff.tcl > $(HANDOFF_WORK)/$(1)/spef_$$*.log 2>&1 \
@@ -67,11 +74,11 @@ $(HANDOFF_TOP_WORK)/views.sdc: $(SDC_manas_acl)
 	grep -v set_driving_cell $< > $@
 
 handoff_top_inputs = $(TOP)/6_final.odb $(TOP)/6_final.spef $(HANDOFF_TOP_WORK)/views.sdc flow/lib/views.tcl flow/lib/kit.tcl \
-	flow/manas_acl/setup.tcl $(foreach part,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(part)/$(part)_$(1).lib)
+	flow/manas_acl/setup.tcl $(foreach part,$(TOP_PARTITIONS),$(HANDOFF_BUILD_$(part))/$(part)_$(1).lib)
 
 # $(1) corner, $(2) more settings
 define handoff_top_view
-MATCH_VIEWS=$(abspath $(FLOW_BUILD)/acl_match) COUNTER_VIEWS=$(abspath $(FLOW_BUILD)/acl_counter) \
+MATCH_VIEWS=$(abspath $(HANDOFF_BUILD_acl_match)) COUNTER_VIEWS=$(abspath $(HANDOFF_BUILD_acl_counter)) \
   LEVEL=manas_acl CORNER=$(1) STAGE_IN=$(TOP)/6_final.odb SDC_FILE=$(HANDOFF_TOP_WORK)/views.sdc SPEF=$(TOP)/6_final.spef \
   VIEW_LIB=$(HANDOFF_TOP_WORK)/manas_acl_$(1).lib $(2) THREADS=$(THREADS) \
   $(PNR) -exit -threads $(THREADS) flow/lib/views.tcl > $(HANDOFF_TOP_WORK)/views_$(1).log 2>&1 \
@@ -100,12 +107,12 @@ $(HANDOFF_WORK)/%/shift.sdc: constraints/%.shift.sdc
 
 # $(1) level, $(2) corner
 define handoff_shift_view
-$(HANDOFF_WORK)/$(1)/shift/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.spef \
+$(HANDOFF_WORK)/$(1)/shift/$(1)_$(2).lib: $(HANDOFF_BUILD_$(1))/6_final.odb $(HANDOFF_BUILD_$(1))/6_final.spef \
 	$(HANDOFF_WORK)/$(1)/shift.sdc flow/lib/views.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl \
 	$(call handoff_shift_partitions_$(1),$(2))
 	@mkdir -p $$(@D)
-	$(HANDOFF_SHIFT_SETTINGS_$(1)) LEVEL=$(1) CORNER=$(2) STAGE_IN=$(FLOW_BUILD)/$(1)/6_final.odb \
-	  SDC_FILE=$(HANDOFF_WORK)/$(1)/shift.sdc SPEF=$(FLOW_BUILD)/$(1)/6_final.spef VIEW_LIB=$$@ THREADS=$(THREADS) \
+	$(HANDOFF_SHIFT_SETTINGS_$(1)) LEVEL=$(1) CORNER=$(2) STAGE_IN=$(HANDOFF_BUILD_$(1))/6_final.odb \
+	  SDC_FILE=$(HANDOFF_WORK)/$(1)/shift.sdc SPEF=$(HANDOFF_BUILD_$(1))/6_final.spef VIEW_LIB=$$@ THREADS=$(THREADS) \
 	  $(PNR) -exit -threads $(THREADS) flow/lib/views.tcl > $$(@D)/views_$(2).log 2>&1 \
 	  || { tail -n 30 $$(@D)/views_$(2).log; exit 1; }
 
