@@ -97,6 +97,127 @@ What failed or went unchecked
 - CI from a clean clone of the release record ``d3aadb9`` passed in 10 minutes
   32 seconds (``runs/ci-clean-clone.rst``).
 
+Field read test after release 1.2
+---------------------------------
+
+The testbench gained a field read test at the end of the ``same_index`` run
+in commit ``e8d2507``, to close the miss of top mutant 27. No RTL changed.
+The test gives every stage a profile in which all 40 fields of the four stages
+take nibble offsets of their own, offset 63 included. Three headers differ in
+two bits of their own at every offset, and in each stage rule *k* accepts only
+the field values of header *k*, while a catch-all rule at a higher index
+accepts those of all three. The headers then hit rule *k* in every stage. A
+header that takes one field from another header hits the catch-all in that
+stage alone. 360 such headers run back to back with ``hdr_ready`` checked high
+throughout, then 60 more with up to three empty cycles between them. The
+bench first checks that every header decides the winners this way in the
+reference model, and then checks every result against the model as before.
+The set-up takes 192 ring requests, and in sign-off's bench the run grew
+from 53,549 to 76,845 cycles.
+
+The mutant turned out to do more than the record above says. A field SRAM
+write is made in one empty slot, and with the inverted pin a write gets a
+clock edge only when the slot before it also enabled the SRAM. The set-up
+writes run with no traffic, so none of them reaches field SRAM 4 of
+``u_match3``, which keeps its start contents (all ones in the mutant runs) and
+accepts every value. The headers with one field from another header catch
+that. A field SRAM whose writes land but whose reads follow the next header is
+caught by the back-to-back headers alone.
+
+The reference model now reads a field at offset 63 from the header padded
+with two zero bits, as the interface specification (Lookup) gives it. It read
+that field with a part-select past bit 255, which Verilator fills from
+whatever lies past the vector, and the old rule set never used offset 63.
+
+Check on scratch RTL
+~~~~~~~~~~~~~~~~~~~~
+
+A copy of the RTL outside the repository takes a plusarg that selects one
+field SRAM of one stage and clocks its macro either from the inverted gated
+clock, as mutant 27 does, or from the inverted core clock without the gate,
+which keeps the writes and moves only the reads. Both benches were built in
+Verilator with sign-off's options and run with ``+verilator+rand+reset+1``, as
+the mutant runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Fault, 40 places (4 stages, fields 0 to 9)
+     - Bench of release 1.2, twelve runs
+     - New bench, ``same_index`` alone
+   * - inverted gated clock (mutant 27)
+     - 32 caught, misses stage 1 fields 4, 5, 7 and 8, stage 2 field 9 and
+       stage 3 fields 4, 7 and 9
+     - 40 caught
+   * - inverted core clock, ungated
+     - run at stage 3 field 4 only, caught by ``workload``, ``same_index``,
+       ``bank_stall`` and ``read_race``
+     - 40 caught
+
+With the bench of release 1.2, stage 3 field 4 passed all twelve runs, as in
+sign-off, and stage 0 field 9 failed only ``install``. With the new bench both
+fail ``same_index``, with 10 and 7 errors such as::
+
+    BENCH FAIL at cycle 74216: packet 2621 accepted 74204: seen hit 1111 index 1d251d25 action 8e4070db; [version 468: expected hit 1111 index 3d251d25]
+
+Sign-off with the new bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --only design,bench,mutants`` on commit
+``e8d2507``, with ``-j 4`` for both partitions side by side (13 and 8
+minutes) and then ``-j 6`` for the top (9 minutes), each into its own folder.
+Every check passed at every level, and the draw is that of release 1.2. The
+top's report and its line for mutant 27::
+
+    PASS  design       14 of 14 items passed, 33 s
+    PASS  bench        16 of 16 items passed, 157 s
+            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 511 s
+    27,all,caught,test=same_index,rtl/sram_64x256.sv:21: u_match3.u_fields.g_field[4].u_sram.u_gate.gated_clk inverted at pin clk of u_match3.u_fields.g_field[4].u_sram.u_macro
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Level
+     - Release 1.2, all and control
+     - New bench, all and control
+     - Survivors of the new bench
+   * - ``acl_match``
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+     - 25, 29, 30, control 104 and 107, as argued above; 9 and 11 set aside
+   * - ``acl_counter``
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 8, as argued above
+   * - ``manas_acl``
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - control 95, as argued above
+
+No survivor is new. A coverage run of the top (``--only coverage``) gave the
+figures of release 1.2, 807 of 811 lines (99.5%) and 372 of 376 branches
+(98.9%). The gate-level runs (``--only gatesim``) passed 24 of 24 at every
+level on the netlists of the working build, in 221, 332 and 701 s for the
+top, the match partition and the counter partition.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The twelve runs took 30.7 s and 32.8 s in two runs of the top's bench check,
+  against 28.6 s in the last whole sign-off run of the top. In the mutant
+  runs of the top, the match partition and the counter partition they took
+  45.5, 42.8 and 39.5 s while the machine carried other sign-off runs, and the
+  first two noted the 40-second bar. Measured one run after another on a
+  quieter machine, the test adds about 0.8 s to ``same_index``.
+- No whole sign-off run was made with the new bench, and the gate-level runs
+  used the working build's netlists rather than a clean rebuild.
+- The test uses the run's fixed seed only. With ``+seed=8`` the ``same_index``
+  run fails its throughput check before the new test (0.456 headers a cycle),
+  with the bench of release 1.2 as well.
+
 Release 1.1, make signoff with the release bars
 -----------------------------------------------
 
