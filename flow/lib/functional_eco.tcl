@@ -90,7 +90,7 @@ set added_names [dict create]
 foreach inst $added {
   dict set added_names [$inst getName] 1
 }
-for {set round 0} {$round < $eco_rounds} {incr round} {
+for {set round 0} {$round < $eco_swap_rounds} {incr round} {
   set paths [find_timing_paths -path_delay max -scene slow -slack_max $eco_setup_aim -group_path_count 1000 \
                -endpoint_path_count 1]
   set count 0
