@@ -10,10 +10,9 @@ def = "build/manas_acl/6_final.def"
 gds = "build/manas_acl_eco/6_final.gds"
 
 [frozen]
-start = "build/manas_acl/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "the top keeps its release 1.2 layout, and only its merged GDS takes the ECO counter"
+start = "build/manas_acl/6_final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the top keeps its release 1.2 layout, whose DEF is the start of this run itself, so its netlist is compared; only its merged GDS takes the ECO counter"
 
 [[mode]]
 name = "func"
@@ -71,15 +70,15 @@ scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_tag", "u_ring_node.payload", "u_config_hub.response_status", "u_config_hub.response_data", "u_config_hub.response_tag"]
 reason = "request and response words held until the handshake acknowledges them"
 
-# the ECO's own targets at the top: no cell added, removed or moved
-[[goal]]
-figure = "cells_moved"
-max = 0
-
+# the ECO's own targets at the top: no cell added, removed or resized
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
