@@ -361,9 +361,13 @@ the plan have been corrected for every row.
        on untouched entries and with updates of length 0, back-to-back
        updates, a close and a clear. Each testbench must fail on the other
        release's RTL. The plan lists the cases.
-     - ``burst`` run of the patched testbench (``eco/threshold_equal.patch``).
-       The saturated window (2\ :sup:`31` - 1 bytes, 131,081 updates) is to
-       be confirmed.
+     - ``burst`` run of the patched testbench (``eco/threshold_equal.patch``),
+       the saturated window included, which passes on the patched RTL in
+       ``make bench-eco`` and in the bench of the whole sign-off runs of
+       ``acl_counter_eco`` and ``manas_acl_eco``. The patched testbench fails
+       that run on the release 1.2 RTL, but the release 1.2 testbench passes
+       on the patched RTL, since it never reaches a window at its threshold
+       (``make eco-cross``, ``runs/eco.rst``).
    * - EC-4
      - A rule installed with threshold 0 was said to burst from its first
        hit. After a close the flag is clear, and the first hit of the new
@@ -426,7 +430,7 @@ the plan have been corrected for every row.
      - The limits are the ECO's sign-off goals: at most 1,000 cells added and
        1,000 removed, no start cell moved, resizes counted on their own. A
        patch that brings the window add is a failed cut. The ECO build added
-       515 cells, removed 179, resized 170 in place and moved none, and it
+       515 cells, removed 179, resized 249 in place and moved none, and it
        reuses the routed window add.
      - goals of the counter's ECO sign-off
    * - EC-10
@@ -437,7 +441,8 @@ the plan have been corrected for every row.
      - The plan maps what the ECO keeps to the ``[frozen]`` tables of
        ``signoff/acl_counter_eco.toml`` (ports, pins, pin order, outline,
        clock tree, and placement but for the 179 removed cells) and
-       ``signoff/manas_acl_eco.toml`` (the whole top), the checks'
+       ``signoff/manas_acl_eco.toml`` (the top's ports, netlist, clock tree and
+       logic against its release netlist, since its DEF is release 1.2's own), the checks'
        bars to the goals (at most 0 moved, 1,000 added and 1,000 removed in
        the counter, 0 of each at the top), and the model and testbench
        change to ``eco/threshold_equal.patch``.

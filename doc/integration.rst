@@ -480,6 +480,16 @@ hand-off by that script, the top's with the partitions' ``shift`` views of the
 same corner. The chip needs the views of the top, and the partitions' views
 serve a hierarchical timing run.
 
+Release 1.3 hands off the counter partition of its ECO build
+(``build/acl_counter_eco``), in which a rule flips when its window bytes reach
+its threshold. Its layout, netlist, parasitics and timing views are new. Its
+abstract has the same pins, obstructions and supply pins as release 1.2's, so
+the top keeps its routed layout and netlist, and the top's GDS is merged again
+with the ECO counter. The top's own timing views are written with the ECO
+counter's views, and the flat timing of the hand-off reads the ECO counter's
+netlist and parasitics. The match partition's files and every level's
+constraints are those of release 1.2.
+
 Each level has a folder of its own, named after the level, with the files
 below. *corner* is ``slow``, ``typical`` or ``fast`` and *mode* is ``func`` or
 ``shift``.

@@ -1154,7 +1154,7 @@ The stage runs on the routed release 1.2 database of the counter:
    * - cells removed
      - 179
    * - start cells resized in place (flavour swaps of the same footprint)
-     - 170
+     - 249
    * - start cells moved
      - 0
    * - nets routed again by the stage, and counted by sign-off
@@ -1208,8 +1208,8 @@ compare against 2\ :sup:`31` - 1 to bit 31 alone. The loop was therefore
 expected to keep its slack within one cell delay, about 35 ps at the slow
 corner, at about +56 ps and no less than +21 ps on the message registers.
 
-The figures after come from the ECO build of the counter, signed off on the ECO
-layout with the sign-off checks slack, electrical and frozen alone. The timing
+The figures after come from the whole sign-off run of ``acl_counter_eco`` on
+the ECO layout of commit ``79b8535``. The timing
 of both runs is read from the sign-off run's layout, parasitics and effective
 constraints by ``scripts/loop_timing.tcl``. Each figure is the worst over the
 register group in all eight banks, setup in ``func`` at the slow corner and
@@ -1226,7 +1226,7 @@ hold at the fast corner.
      - Hold, release 1.3
    * - flip messages, ``u_rmw.message_valid``
      - +55.9
-     - +14.7
+     - +66.3
      - +52.3
      - +20.5
    * - flip_sent, ``u_rmw.result_burst[63]``
@@ -1250,15 +1250,21 @@ hold at the fast corner.
      - +9.3
      - +9.4
 
-The message registers lost 41 ps of setup, more than the cell delay expected,
-and end below the expected +21 ps. The derived patch joins the loop at the
-routed window adder's sum nets and the old compare's partial terms, which the
-release flow left in RVT because they had slack to spare, and the new compare
-chain of about ten gates of the resynthesized netlist follows them. The stage's
-flavour swaps, which keep 10 ps of hold at the fast corner, stopped at +14.7 ps
-on the worst message path. Hold on the changed registers stays above the 10 ps
-rule, and the partition's worst setup and hold, on the scan input paths, do not
-change.
+No setup slack of the loop fell by more than 0.2 ps. The derived patch joins
+the loop at the routed window adder's sum nets and the old compare's partial
+terms, which the release flow left in RVT because they had slack to spare, and
+the new compare chain of about ten gates of the resynthesized netlist follows
+them, so before its flavour swaps the ECO missed setup by 147.3 ps at the
+flow's slow corner. The stage takes the cells of every patch path under 60 ps
+of setup to the SLVT flavour in rounds until none is left, while hold at the
+fast corner keeps 10 ps.
+
+Hold fell by more than 2 ps in two places, both still over 20 ps. The
+resynthesized message logic takes the entry's stage two gates before the
+message registers, where the routed logic took it through the whole flip term
+(+52.3 to +20.5 ps). The threshold select of ``result_burst[47]`` in bank 1
+lost four of its six loads to the sweep of the old compare, so it became
+faster (+31.3 to +24.4 ps at that register).
 
 Hazards
 ~~~~~~~

@@ -401,6 +401,33 @@ extraction.
      - 1
      - 0
      - 163,712
+   * - ``eco``
+     - counter
+     - ECO stage, flow timing before the flavour swaps
+     - -147.3
+     - -1770.0
+     - \-
+     - \-
+     - 0
+     - 13,690
+   * - ``eco``
+     - counter
+     - sign-off, record, ECO with swaps in four rounds
+     - +8.1
+     - 0
+     - +9.4
+     - \-
+     - 0
+     - 13,690
+   * - ``eco``
+     - counter
+     - sign-off, record, ``79b8535``
+     - +8.1
+     - 0
+     - +9.4
+     - \-
+     - 0
+     - 13,690
 
 The top's area includes its partitions' outlines. Flat timing across the
 hierarchy is recorded in ``manas_acl-eco``, ``closure`` and, for the release

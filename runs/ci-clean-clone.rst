@@ -1,6 +1,17 @@
 Continuous integration from a clean clone
 =========================================
 
+Release 1.3: ``HOME= bash .ci/run`` in a fresh clone of ``8de5212`` with an
+empty ``build/`` passed (exit 0) in 1,029 s, 17 minutes 9 seconds, on a
+machine that was also running a whole sign-off of the ECO counter (load
+average about 22 on 15 cores). Besides the checks of release 1.2 it applied the
+ECO patch to a copy and ran the lock, design and bench checks of
+``acl_counter_eco`` and ``manas_acl_eco`` on it, side by side with the three
+levels' source checks; both gave ``2 passed; not applicable: lock``, since a
+clone outside the specification's folder has no lock to compare. The ECO
+configurations' mutants are left to the whole runs of ``make signoff``, since
+the counter's alone took 23 minutes in its whole run.
+
 Release 1.2: ``HOME= bash .ci/run`` in a fresh clone of ``d3aadb9`` with an
 empty ``build/`` passed (exit 0) in 632 s, 10 minutes 32 seconds, on an
 otherwise idle machine. Its equivalence step proved the match partition's
