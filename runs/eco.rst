@@ -204,12 +204,12 @@ the ports, netlist, clock tree and logic of the top with its release netlist.
 
 Lines of the counter's report::
 
-    PASS  frozen       7 of 7 items passed, 229 s
+    PASS  frozen       7 of 7 items passed, 273 s
             note: placement: frozen.except allows 179 changes
-    PASS  equiv        6 of 6 items passed, 224 s
+    PASS  equiv        6 of 6 items passed, 320 s
+    PASS  slack        36 of 36 items passed, 326 s
     PASS  rtl          7 of 7 items passed, 594 s
-    PASS  slack        36 of 36 items passed, 221 s
-    PASS  mutants      2 of 2 items passed, 1410 s
+    PASS  mutants      2 of 2 items passed, 1399 s
     PASS  goals        5 of 5 items passed, 0 s
 
 Lines of the top's report::
