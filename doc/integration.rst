@@ -490,6 +490,15 @@ counter's views, and the flat timing of the hand-off reads the ECO counter's
 netlist and parasitics. The match partition's files and every level's
 constraints are those of release 1.2.
 
+The hand-offs of releases 1.2 and 1.3, each written by ``make handoff`` in a
+clean clone of its commit, were compared file by file (``runs/release.rst``,
+Release 1.3). Of the 84 files, 26 are the same bytes in both: the 14 of the
+match partition, the counter's abstract and constraints, the top's abstract,
+netlist, parasitics and constraints, and the flat timing summaries of the fast
+corner in both modes. The other 58 differ: the counter's GDS, netlist,
+parasitics and timing views, the top's GDS and timing views, and the top's
+flat timing reports, whose worst paths and slacks follow the ECO counter.
+
 Each level has a folder of its own, named after the level, with the files
 below. *corner* is ``slow``, ``typical`` or ``fast`` and *mode* is ``func`` or
 ``shift``.

@@ -428,6 +428,60 @@ extraction.
      - \-
      - 0
      - 13,690
+   * - ``eco``
+     - top
+     - sign-off, record, ``8238589``
+     - +27.4
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - 163,712
+   * - ``release``
+     - match
+     - sign-off, release bars, ``bd03ea4``
+     - +74.0
+     - 0
+     - +14.3
+     - 718
+     - 0
+     - 17,922
+   * - ``release``
+     - counter
+     - sign-off, release bars, ``bd03ea4``
+     - +8.0
+     - 0
+     - +9.3
+     - 30
+     - 0
+     - 13,664
+   * - ``release``
+     - top
+     - sign-off, release bars, ``bd03ea4``
+     - +27.4
+     - 0
+     - +8.4
+     - 1
+     - 0
+     - 163,712
+   * - ``release``
+     - counter
+     - sign-off, release bars, ECO, ``bd03ea4``
+     - +8.1
+     - 0
+     - +9.4
+     - \-
+     - 0
+     - 13,690
+   * - ``release``
+     - top
+     - sign-off, release bars, ECO, ``bd03ea4``
+     - +27.4
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - 163,712
 
 The top's area includes its partitions' outlines. Flat timing across the
 hierarchy is recorded in ``manas_acl-eco``, ``closure`` and, for the release

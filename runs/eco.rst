@@ -44,7 +44,7 @@ threads:
 7. fill, final files, extraction, GDS, and the abstract and timing views, each
    corner in a session of its own, under ``build/acl_counter_eco``.
 
-The abstract is the same as release 1.2's apart from its header, so no pin
+The abstract is the same bytes as release 1.2's, so no pin
 moved and the top keeps its routed layout. Its GDS is merged again with the
 ECO counter (``build/manas_acl_eco/6_final.gds``).
 
@@ -227,10 +227,11 @@ patched bench, are 29 of 30 and 20 of 20 at the counter, with the same survivor
 the top, as in release 1.2, and the counter's workload power 46.3 mW.
 
 The project's own checks on the ECO build (``make check-own-eco``, run on the
-record layouts before the release run) passed: 64 chains of 220 to 221 flops in
-the counter and 124 of 121 to 221 in the chip all shift, the four-state run of
-the patched RTL leaves no control output unknown, the counter's SLVT share is
-0.8%, and flat timing with the ECO counter passes in all six contexts, with a
+record layouts and again in the release run) passed: 64 chains of 220 to 221
+flops in the counter and 124 of 121 to 221 in the chip all shift, the
+four-state run of the patched RTL leaves no control output unknown, the
+counter's SLVT share is 1.0% (498 of 51,422 cells, against 121 in release
+1.2), and flat timing with the ECO counter passes in all six contexts, with a
 clock insertion of 578.8 ps, every SRAM input at 10 ps of hold or more at the
 fast corner, the top's worst setup +39.3 ps (``func``, slow) and hold +11.1 ps,
 and the counter's worst flat hold +9.4 ps.

@@ -1,101 +1,232 @@
-Release 1.2, make signoff with the release bars
-===============================================
+Releases
+========
 
-Run: a clone of commit ``fc032f4`` beside the folder that holds the
-specification's lock, with an empty ``build/``, ``make -j 2 THREADS=4
-SIGNOFF_JOBS=8 signoff SIGNOFF_ARGS=--release``, from 00:11 to 01:32
-(1 h 20 min), exit 0. The rebuild from RTL to GDS and views took about
-3 minutes, the three whole runs 16, 18 and 27 minutes, and ``make check-own``
-16 minutes. The lock check was applied and passed at every level. The DEF and
-GDS of every level are the same bytes as those of the build of ``d134ee1`` in
-which a whole run with ``--record`` renewed ``runs/signoff.csv`` before this
-one, and every figure but the simulations' wall time equals that run's. In
-the same checkout ``make handoff`` then wrote 84 files in 19 minutes, and its
-six flat runs and its manifest passed::
+Each release is one ``make signoff`` with the release bars from a clean clone
+of its commit, followed by ``make handoff`` in the same checkout. The newest
+comes first, and the records of earlier releases are kept as they were
+written.
 
-    PASS manifest: 84 files, commit fc032f43f89e3d2bbec82785b03f8969fed19106, build/handoff/manifest.tsv
+Release 1.3, make signoff with the release bars
+-----------------------------------------------
 
-Release 1.2 changes the RTL, the flow and the plan, but not the testbench,
-which the specification's lock holds from this release on, nor the constraints
-or the outlines:
+Run: a clone of commit ``bd03ea4`` beside the folder that holds the
+specification's lock, with an empty ``build/`` on a machine that held no
+earlier build of the project, ``make -j 2 THREADS=4 SIGNOFF_JOBS=10 signoff
+SIGNOFF_ARGS=--release``, from 05:32 to 07:51 (2 h 19 min), exit 0. The
+rebuild of every level from RTL to GDS and views, the ECO stage on the routed
+counter and the top's merge with it took 5 minutes. The five whole runs took
+14, 17, 25, 20 and 26 minutes, ``make check-own`` 16 minutes and ``make
+check-own-eco`` 16 minutes. The lock check was applied and passed in
+every configuration. In the same checkout ``make handoff`` ran beside the
+sign-off runs, from 05:43 to 06:05 (22 minutes), and its six flat runs and its
+manifest passed::
 
-- every SRAM port is clocked through a clock gate in its wrapper, enabled by
-  the register that drives the port's enable (plan, Power, and CG-1 to CG-4 in
-  ``doc/design_review.rst``);
-- each gate is the leaf of its SRAM's clock, sized for one SRAM pin at the
-  floorplan, and the partitions' outlines are the frozen ones instead of being
-  derived from the netlist area again;
-- the partitions' routed ECO stage adds delay cells where hold at the fast
-  corner fell below 10 ps, and takes hold buffers on setup-missing scan input
-  paths to the SLVT flavour while their hold keeps 10 ps (``runs/power.rst``).
+    PASS manifest: 84 files, commit bd03ea4b4494d23f791f4ce496765f3f62a76cb7, build/handoff/manifest.tsv
 
-The power and the layouts of both releases are compared in ``runs/power.rst``.
+Release 1.3 carries one change of the specification as an ECO on release 1.2:
+a rule flips when its window bytes reach its threshold. The frozen design's
+RTL, constraints and flow are those of release 1.2, and the patch, the ECO
+stage and its sign-off configurations are described in ``runs/eco.rst``. The
+testbench gained the field read test below, and the patch adds the directed
+cases of the new flip test to the ECO's copy of it.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
    :widths: 18 30 52
 
-   * - Level
+   * - Configuration
      - Verdict
      - Report line
    * - ``acl_match``
-     - SIGNOFF PASS, 16 minutes
+     - SIGNOFF PASS, 14 minutes
      - ``SIGNOFF PASS acl_match: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
    * - ``acl_counter``
-     - SIGNOFF PASS, 18 minutes
+     - SIGNOFF PASS, 17 minutes
      - ``SIGNOFF PASS acl_counter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
    * - ``manas_acl``
-     - SIGNOFF PASS, 27 minutes
+     - SIGNOFF PASS, 25 minutes
      - ``SIGNOFF PASS manas_acl: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``acl_counter_eco``
+     - SIGNOFF PASS, 20 minutes
+     - ``SIGNOFF PASS acl_counter_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+   * - ``manas_acl_eco``
+     - SIGNOFF PASS, 26 minutes
+     - ``SIGNOFF PASS manas_acl_eco: 31 passed; not applicable: antenna, rebuilt, faults``
    * - ``make check-own``
      - pass
-     - scan, four-state, SLVT and flat timing in all six contexts
+     - scan, four-state, SLVT and flat timing in all six contexts, release
+       1.2's layouts
+   * - ``make check-own-eco``
+     - pass
+     - the same checks with the ECO counter and the patched RTL
+
+The ECO configurations' own lines::
+
+    PASS  frozen       7 of 7 items passed, 241 s
+            note: placement: frozen.except allows 179 changes
+    PASS  equiv        6 of 6 items passed, 249 s
+    PASS  rtl          7 of 7 items passed, 430 s
+    PASS  goals        5 of 5 items passed, 0 s
+
+for ``acl_counter_eco``, and for ``manas_acl_eco``::
+
+    PASS  frozen       4 of 4 items passed, 76 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+
+The own checks read the same on both builds where the layout is shared. Every
+chain shifts (124 of 121 to 221 flops in the chip, 64 of 220 to 221 in the
+counter), the four-state run leaves no control output unknown, and the flat
+clock insertion is 578.8 ps with every SRAM input at 10 ps of hold or more at
+the fast corner. The SLVT share of the counter is 0.2% in release 1.2 and
+1.0% (498 of 51,422 cells) with the ECO. Flat timing passes in all six
+contexts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure (flat timing)
+     - ``check-own``
+     - ``check-own-eco``
+   * - top setup, ``func`` slow
+     - +35.2 ps
+     - +39.3 ps
+   * - counter setup, ``func`` slow
+     - +55.8 ps
+     - +66.2 ps
+   * - top hold, fast
+     - +11.1 ps
+     - +11.1 ps
+   * - counter hold, fast
+     - +9.3 ps
+     - +9.4 ps
+
+Every figure of the five runs equals that of ``runs/signoff.csv`` to the
+digits that sign-off prints, the simulations' wall time apart. The rows of the
+ECO configurations there come from whole runs with ``--record`` on the ECO
+build of ``79b8535``, and those of the release levels from the record of
+release 1.2. Slack at the slow corner in ``func`` and hold at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Configuration
+     - Setup (ps)
+     - Hold (ps)
+     - Workload power (mW)
+   * - ``acl_match``
+     - +74.0
+     - +14.3
+     - 38.1
+   * - ``acl_counter``
+     - +8.0
+     - +9.3
+     - 46.3
+   * - ``manas_acl``
+     - +27.4
+     - +8.4
+     - 205.8
+   * - ``acl_counter_eco``
+     - +8.1
+     - +9.4
+     - 46.3
+   * - ``manas_acl_eco``
+     - +27.4
+     - +8.4
+     - 205.8
+
+Layouts
+~~~~~~~
+
+The earlier machine's builds were not kept, so the layouts of this run were
+compared with two builds made on the same machine:
+
+- the layouts alone (``make`` of every level's final DEF and GDS, the ECO
+  stage and the top's merge, two jobs of two threads, 5 minutes) from the
+  working checkout at ``15502a1``, whose RTL, constraints, flow and patch are
+  those of ``bd03ea4``: the DEF, GDS and netlist of every level and of the ECO
+  counter, and the top's merged GDS, are the same bytes;
+- ``make handoff`` in a clean clone of release 1.2 (``fc032f4``), which
+  rebuilt its layouts from RTL in the same make (27 minutes in all): the DEF,
+  GDS and netlist of all three levels, and the counter's database, are the same
+  bytes as release 1.3's release levels, so the frozen design still rebuilds
+  byte for byte.
+
+Of the 84 files of the two hand-offs, 26 are the same bytes: the 14 of the
+match partition, the counter's abstract and constraints, the top's abstract,
+netlist, parasitics and constraints, and the flat timing summaries of the fast
+corner in both modes. The other 58 are the counter's GDS, netlist, parasitics
+and timing views, the top's GDS and timing views, and the top's flat timing
+reports. The hand-off's flat summaries with the ECO counter, against release
+1.2's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (hand-off flat timing)
+     - Release 1.2
+     - Release 1.3
+   * - top setup, ``func`` slow
+     - +35.3 ps
+     - +40.7 ps
+   * - counter setup, ``func`` slow
+     - +50.1 ps
+     - +60.6 ps
+   * - top hold, ``func`` slow and ``shift`` slow
+     - +8.6 ps
+     - +14.1 ps
+   * - match setup, ``func`` typical, worst instance
+     - +318.9 ps
+     - +321.1 ps
+   * - every figure at the fast corner
+     - the same
+     - the same
 
 Mutants
--------
+~~~~~~~
 
 Only the design's twelve bench runs count, with the release bars: match 27 of
-30 and control 18 of 20, counter 29 of 30 and 20 of 20, top 29 of 30 and 19 of
-20. The draw follows the RTL, so the changed wrappers moved some draws. At the
-match partition two mutants were set aside as not drawable and replaced
-(``addr[5]`` of field SRAM 0 and the action SRAM's ``ce`` at the macro pins).
-The survivors are match 25, 29, 30 and control 104 and 107, counter 8, and
-top 27 and control 95. The arguments for all but top 27 under release 1.1 and
-1.0 below were read again against this RTL. Match 25 holds ``key_enable``
-high, which now also keeps the field SRAMs' clock gates open in every cycle.
-The SRAMs then read in idle cycles too, as in release 1.1, and nothing at the
-ports changes, so its argument holds.
-
-``manas_acl`` 27, ``sram_64x256.sv:21``, the gated clock of field SRAM 4 of
-``u_match3`` inverted at the macro's clock pin. This mutant changes results,
-so it is a miss of the testbench and not an equivalent. The SRAM then reads
-at the falling edge in the middle of the cycle in which the key register holds
-a header, and again half a cycle into the next one. The AND tree's register
-therefore takes field 4 of stage 3 as read for the following header whenever
-headers arrive back to back. The testbench's rules test fields 4 to 9 only by
-rejecting one value each, for 10 to 20% of the rules, and a lookup of stage 3
-changes only where a rule that matches the header's other fields rejects the
-field 4 value of exactly one of the two headers. None of the twelve runs met
-that case. A better test
-needs the testbench, which the specification's lock holds in this release, so
-the miss is left open in the README.
+30 and control 18 of 20, counter 29 of 30 and 20 of 20, top 30 of 30 and 19
+of 20, and at the ECO levels, drawn from the patched RTL and caught by the
+patched bench, counter 29 of 30 and 20 of 20 and top 30 of 30 and 19 of 20.
+The survivors are those argued under release 1.2 below: match 25, 29, 30 and
+control 104 and 107, counter 8 and top control 95, at both builds. Top mutant
+27, the survivor that release 1.2 left open, is caught by the field read test.
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The first trial of the counter with the larger ``ICGx6p67DC`` gates lost
-  30 ps of SRAM clock lead and missed setup at the clock tree stage by
-  10.9 ps in the flow. The first routed build with ``ICGx5`` gates missed
-  setup by 36 ps at sign-off on scan input paths over-buffered for hold, and
-  held 7.4 ps at the fast corner on one scan path. The ECO steps above cured
-  both (``runs/power.rst``).
+- The bench check of ``acl_counter_eco`` noted that its runs took 48 s against
+  the 40 s that sign-off advises, with the machine loaded by the hand-off. The
+  patched bench's burst run saturates a window with 131,081 updates.
+- The release 1.2 testbench still passes every run on the patched RTL (``make
+  eco-cross``, last run on ``7fde2b6``, not repeated here). Only the patched
+  bench tells the two builds apart.
+- The ``same_index`` run fails its throughput check with ``+seed=6`` and
+  ``+seed=13`` (0.4560 packets and 1.8267 updates a cycle), of seeds 1 to 16
+  run in the simulator. The record of the field read test below saw the same
+  figure with ``+seed=8``, which passes in the simulator. The run makes every
+  header hit its chosen rule in every stage, but another rule of the stage can
+  match those headers too. With seed 6 the chosen rule is 42, and stage 3
+  reports index 20 (``act_index`` ``142a2a2a``), a rule of lower index that
+  wins there. Its bank, (4 + 2 x 3) mod 8 = 2, is also stage 0's, so bank 2
+  takes two updates a cycle and the ingress stalls as specified. The reference
+  model agrees with every result, so the design is not at fault, but the run
+  does not ensure what it measures. Sign-off runs seed 1, which passes. The
+  testbench is left as it is in this release.
+- The record of the ECO gave the counter's SLVT share as 0.8%, and this run
+  reads 1.0% on the ECO layout. The 0.8% most likely came from the earlier
+  ECO layout with swaps in four rounds (170 start cells swapped, against 249
+  now), which was not kept, so the README and ``runs/eco.rst`` now give 1.0%.
 - Figures that rest on the SRAMs' typical-only views are estimates, as
   sign-off notes.
-- CI from a clean clone of the release record ``d3aadb9`` passed in 10 minutes
-  32 seconds (``runs/ci-clean-clone.rst``).
+
 
 Field read test after release 1.2
 ---------------------------------
@@ -217,6 +348,108 @@ What failed or went unchecked
 - The test uses the run's fixed seed only. With ``+seed=8`` the ``same_index``
   run fails its throughput check before the new test (0.456 headers a cycle),
   with the bench of release 1.2 as well.
+
+Release 1.2, make signoff with the release bars
+-----------------------------------------------
+
+The record of release 1.2 is kept as it was written.
+
+Run: a clone of commit ``fc032f4`` beside the folder that holds the
+specification's lock, with an empty ``build/``, ``make -j 2 THREADS=4
+SIGNOFF_JOBS=8 signoff SIGNOFF_ARGS=--release``, from 00:11 to 01:32
+(1 h 20 min), exit 0. The rebuild from RTL to GDS and views took about
+3 minutes, the three whole runs 16, 18 and 27 minutes, and ``make check-own``
+16 minutes. The lock check was applied and passed at every level. The DEF and
+GDS of every level are the same bytes as those of the build of ``d134ee1`` in
+which a whole run with ``--record`` renewed ``runs/signoff.csv`` before this
+one, and every figure but the simulations' wall time equals that run's. In
+the same checkout ``make handoff`` then wrote 84 files in 19 minutes, and its
+six flat runs and its manifest passed::
+
+    PASS manifest: 84 files, commit fc032f43f89e3d2bbec82785b03f8969fed19106, build/handoff/manifest.tsv
+
+Release 1.2 changes the RTL, the flow and the plan, but not the testbench,
+which the specification's lock holds from this release on, nor the constraints
+or the outlines:
+
+- every SRAM port is clocked through a clock gate in its wrapper, enabled by
+  the register that drives the port's enable (plan, Power, and CG-1 to CG-4 in
+  ``doc/design_review.rst``);
+- each gate is the leaf of its SRAM's clock, sized for one SRAM pin at the
+  floorplan, and the partitions' outlines are the frozen ones instead of being
+  derived from the netlist area again;
+- the partitions' routed ECO stage adds delay cells where hold at the fast
+  corner fell below 10 ps, and takes hold buffers on setup-missing scan input
+  paths to the SLVT flavour while their hold keeps 10 ps (``runs/power.rst``).
+
+The power and the layouts of both releases are compared in ``runs/power.rst``.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Level
+     - Verdict
+     - Report line
+   * - ``acl_match``
+     - SIGNOFF PASS, 16 minutes
+     - ``SIGNOFF PASS acl_match: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``acl_counter``
+     - SIGNOFF PASS, 18 minutes
+     - ``SIGNOFF PASS acl_counter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``manas_acl``
+     - SIGNOFF PASS, 27 minutes
+     - ``SIGNOFF PASS manas_acl: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``make check-own``
+     - pass
+     - scan, four-state, SLVT and flat timing in all six contexts
+
+Mutants
+~~~~~~~
+
+Only the design's twelve bench runs count, with the release bars: match 27 of
+30 and control 18 of 20, counter 29 of 30 and 20 of 20, top 29 of 30 and 19 of
+20. The draw follows the RTL, so the changed wrappers moved some draws. At the
+match partition two mutants were set aside as not drawable and replaced
+(``addr[5]`` of field SRAM 0 and the action SRAM's ``ce`` at the macro pins).
+The survivors are match 25, 29, 30 and control 104 and 107, counter 8, and
+top 27 and control 95. The arguments for all but top 27 under release 1.1 and
+1.0 below were read again against this RTL. Match 25 holds ``key_enable``
+high, which now also keeps the field SRAMs' clock gates open in every cycle.
+The SRAMs then read in idle cycles too, as in release 1.1, and nothing at the
+ports changes, so its argument holds.
+
+``manas_acl`` 27, ``sram_64x256.sv:21``, the gated clock of field SRAM 4 of
+``u_match3`` inverted at the macro's clock pin. This mutant changes results,
+so it is a miss of the testbench and not an equivalent. The SRAM then reads
+at the falling edge in the middle of the cycle in which the key register holds
+a header, and again half a cycle into the next one. The AND tree's register
+therefore takes field 4 of stage 3 as read for the following header whenever
+headers arrive back to back. The testbench's rules test fields 4 to 9 only by
+rejecting one value each, for 10 to 20% of the rules, and a lookup of stage 3
+changes only where a rule that matches the header's other fields rejects the
+field 4 value of exactly one of the two headers. None of the twelve runs met
+that case. A better test
+needs the testbench, which the specification's lock holds in this release, so
+the miss is left open in the README.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The first trial of the counter with the larger ``ICGx6p67DC`` gates lost
+  30 ps of SRAM clock lead and missed setup at the clock tree stage by
+  10.9 ps in the flow. The first routed build with ``ICGx5`` gates missed
+  setup by 36 ps at sign-off on scan input paths over-buffered for hold, and
+  held 7.4 ps at the fast corner on one scan path. The ECO steps above cured
+  both (``runs/power.rst``).
+- Figures that rest on the SRAMs' typical-only views are estimates, as
+  sign-off notes.
+- CI from a clean clone of the release record ``d3aadb9`` passed in 10 minutes
+  32 seconds (``runs/ci-clean-clone.rst``).
+
 
 Release 1.1, make signoff with the release bars
 -----------------------------------------------
