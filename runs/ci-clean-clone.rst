@@ -1,6 +1,12 @@
 Continuous integration from a clean clone
 =========================================
 
+Release 1.3, after the release run: ``HOME= bash .ci/run`` in a fresh clone
+of ``3b555a1`` with an empty ``build/`` passed (exit 0) in 691 s, 11 minutes
+31 seconds, on an otherwise idle machine. The checks are those of the run on
+``8de5212`` below, with the ECO configurations' lock, design and bench, and
+their configurations of ``8238589``.
+
 Release 1.3: ``HOME= bash .ci/run`` in a fresh clone of ``8de5212`` with an
 empty ``build/`` passed (exit 0) in 1,029 s, 17 minutes 9 seconds, on a
 machine that was also running a whole sign-off of the ECO counter (load
