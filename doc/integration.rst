@@ -393,17 +393,22 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins, and
-each reaches only its own synchronizer inside the block. Either edge may come
-at any time, and each pin must be held low for at least two periods of its
-clock. Both resets must be applied after power-up, since a control output is
-known only from the end of the first reset of its domain.
+each reaches only its own synchronizer inside the block. Each pin must be held
+low for at least two periods of its clock. Both resets must be applied after
+power-up, since a control output is known only from the end of the first reset
+of its domain.
 
-The two domains need no order between them. Traffic can start once the core
-reset has ended and ``hdr_ready`` has risen, even while the ring domain is still
-held in reset. Configuration over the ring waits until both domains are out of
-reset and the ring domain has acknowledged the core reset, because the block
-passes every core reset to the ring domain as an event and takes no request
-until it is acknowledged.
+After power-up and after a shift, ``rst_n`` must rise no earlier than four
+``ring_clk`` periods after ``ring_rst_n`` falls (interface specification,
+Resets). Until the ring reset has reached the ``clk`` domain, the crossing into
+the hub holds registers that no reset has set, and the hub could take a request
+made of the node's power-up state. In every other case the two domains need no
+order between them, and either edge may come at any time. Traffic can start
+once the core reset has ended and ``hdr_ready`` has risen, even while the ring
+domain is still held in reset. Configuration over the ring waits until both
+domains are out of reset and the ring domain has acknowledged the core reset,
+because the block passes every core reset to the ring domain as an event and
+takes no request until it is acknowledged.
 
 Either reset may also be given alone. A core reset alone leaves the ring
 running, and the request that the node holds is answered with status 1. After it
@@ -452,7 +457,8 @@ counted along the chains in the hand-off netlists.
 The chains hold 22,756 flops. They are stitched to at most 225 flops
 (``flow/manas_acl/setup.tcl``), below the limit of 250, which leaves room for
 ECO flops. A load or unload takes 221 shift cycles, the length of the longest
-chain. Both resets must be applied after a shift before traffic resumes.
+chain. Both resets must be applied after a shift before traffic resumes, in
+the order given in `Resets`_.
 
 ``func`` holds ``scan_en`` at 0 by case analysis. In ``shift`` it is timed like
 the other scan ports. A change between shift and capture must reach every scan

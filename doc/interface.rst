@@ -155,7 +155,8 @@ Top-level ports
 ``act_action``, ``act_hit`` and ``act_index`` carry meaning only in cycles with
 ``act_valid`` high. The control outputs are ``hdr_ready``, ``act_valid``,
 ``ring_out_valid`` and ``ring_out_sof``, and none of them is unknown from the
-end of the first reset of its domain on.
+end of the first reset of its domain on, provided that the resets after
+power-up keep the order given in `Resets`_.
 
 
 Header and action
@@ -171,7 +172,10 @@ to 16,383 is accepted.
 ended. Otherwise it falls only when the ingress stops issuing and its two-entry
 skid buffer could overflow. The ingress stops for a counter stall (see
 `Counter partition ports`_) and leaves one empty slot in every 8 cycles while a
-configuration access to a field SRAM or an action SRAM is pending.
+configuration access to a match partition offset from 0x0400 to 0x0fff is
+pending. Such an access is pending from the last nibble of its request on the
+partition's configuration port until the first nibble of the response, so an
+access can take more than one empty slot.
 Window closes at most once every 257 cycles never stop it while no rule is
 cleared (see `Counter partition ports`_).
 
@@ -470,7 +474,8 @@ A taken request must have exactly 2 flits (read) or 6 flits (write). A shorter
 one is discarded. Flits beyond those of a taken request are discarded until the
 next frame. A request taken while the node still owes a response is discarded
 and gets no response, so the master waits for each response before it sends the
-next request to the same node. A valid flit with ``sof`` clear that does not
+next request to the same node. The node owes a response until the last flit of
+that response is on ``ring_out``. A valid flit with ``sof`` clear that does not
 continue a frame is discarded.
 
 The node holds one request at a time and accepts from the hub only the response
@@ -507,9 +512,12 @@ Register map
 ------------
 
 Every offset and direction not listed is answered with status 2 (bad address)
-and has no effect. Write data bits above a register's width are ignored, and
+and writes nothing. Write data bits above a register's width are ignored, and
 read data bits above it are 0. Accesses marked as slot accesses use an empty
-lookup slot (see `Match partition ports`_).
+lookup slot (see `Match partition ports`_). A read of a field SRAM word, or an
+access to an unlisted match partition offset from 0x0400 to 0x0fff, is answered
+with status 2 but leaves empty slots while it is pending, as a slot access
+does.
 
 .. list-table:: Hub
    :header-rows: 1
@@ -545,10 +553,11 @@ lookup slot (see `Match partition ports`_).
      - RW
      - 0
      - Profile, nibble offset of key field *f* [5:0].
-   * - 0x0020 + *i*, *i* 0 to 3
+   * - 0x0020 + *i*, 64\ *i* < ``RULES``
      - RW
      - 0
-     - Rule enable, piece *i* holds the bits of rules 64i to 64i+63.
+     - Rule enable, piece *i* holds the bits of rules 64i to the lower of
+       64i+63 and ``RULES`` - 1.
    * - 0x0400 + 64\ *f* + *v*
      - W
      - none
@@ -887,9 +896,13 @@ flip queue can fill and hold the banks. Their queues then fill
 and ``upd_stall`` stops the ingress until the ticks slow down. No header,
 update, flip, clear or close is lost or repeated, and every count stays exact.
 
-``upd_stall`` is high in cycle *n* + 1 when any bank queue holds 8 or more
-entries in cycle *n*. It is also high in reset and during the reset walk. When
-``upd_stall`` is high in cycle *c*, the top issues no header in cycle *c* + 2.
+``upd_stall`` is high in cycle *n* when any bank queue holds 9 or more entries
+in cycle *n*. An entry is counted from the edge at which it enters its queue
+until the cycle in which its bank makes it. During a hold for flip queue space,
+and in the cycle after it, a queue that was empty when the hold began raises
+``upd_stall`` at 8 entries. It is also high in reset and during the reset
+walk. When ``upd_stall`` is high in cycle *c*, the top issues no header in
+cycle *c* + 2.
 
 
 Configuration ports
@@ -969,8 +982,8 @@ Two frames at one ring node
 
 Configuration against the hub registers
    The default action follows the general rule above. A new window length is
-   used from the next tick on, and a length at or below the current tick count
-   closes the window at that tick.
+   used from the next tick on, and a nonzero length at or below the current
+   tick count closes the window at that tick.
 
 
 Resets
@@ -982,8 +995,11 @@ synchronized reset at the third rising edge after the pin changes. In the
 ``clk`` domain it is registered once more for the top and for each partition,
 so the registers take it at the fourth rising edge after the pin changes. The
 synchronizer may add one edge to each figure. A domain's reset interval is the
-span of cycles in which its registers are held at their reset values. Each pin must be
-held low for at least two periods of its clock.
+span of cycles in which its registers are held at their reset values. Each
+pin must be held low for at least two periods of its clock. After power-up and
+after a shift, ``rst_n`` must rise no earlier than four ``ring_clk`` periods
+after ``ring_rst_n`` falls, so that the ring reset reaches the ``clk`` domain
+during the core reset.
 
 A core reset clears every register in the ``clk`` domain apart from the core
 reset event handshake described below, and then starts the reset walk. The walk
@@ -1001,7 +1017,9 @@ no rule matches until software enables it again.
      - In the first cycle after it
    * - ``hdr_*``
      - ``hdr_ready`` low, inputs ignored.
-     - ``hdr_ready`` stays low until the walk has ended. The first header
+     - ``hdr_ready`` stays low until the walk has ended, and rises at the
+       134th ``clk`` edge after ``rst_n`` rises, or at the 135th when the
+       synchronizer adds an edge. The first header
        accepted after that is looked up with all rules disabled unless they
        have been enabled.
    * - ``act_*``
@@ -1110,9 +1128,12 @@ after both resets.
      - Over the reset interval
      - In the first cycle after it
    * - ``ring_in_*``
-     - Ignored. Frames in the node and its FIFO are dropped.
+     - Ignored at the edges at which the ring registers take the reset, and
+       sampled normally from the next edge on. Frames in the node and its
+       FIFO are dropped.
      - Flits are discarded until one with ``ring_in_sof`` set, which starts a
-       frame. A frame start in this first cycle is taken.
+       frame. A frame start in the last cycle of the interval or in this
+       first cycle is taken.
    * - ``ring_out_*``
      - ``ring_out_valid`` low.
      - ``ring_out_valid`` low until a frame is forwarded or a response is
@@ -1143,13 +1164,13 @@ an acknowledged threshold write.
 Scan
 ----
 
-``scan_en`` high shifts every chain, and the functional state is lost. A core
-reset and a ring reset must follow a shift before traffic resumes. In shift
-both clocks run at 10 ns from one tester timing set, and ``scan_en`` is timed
-like the scan data. It may change from a rising edge of the shift clocks up to
-4.0 ns after it, and is settled at every scan flop and clock gate by the next
-edge. Chains are
-numbered on ``scan_in`` and ``scan_out`` as follows.
+``scan_en`` high shifts every chain, and the functional state is lost. A ring
+reset and a core reset must follow a shift before traffic resumes, in the order
+given in `Resets`_. In shift both clocks run at 10 ns from one tester timing
+set, and ``scan_en`` is timed like the scan data. It may change from a rising
+edge of the shift clocks up to 4.0 ns after it, and is settled at every scan
+flop and clock gate by the next edge. Chains are numbered on ``scan_in`` and
+``scan_out`` as follows.
 
 .. list-table:: Scan chains of ``manas_acl``
    :header-rows: 1

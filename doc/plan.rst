@@ -273,24 +273,26 @@ Queues and throughput
 Every header gives up to four updates, and the entry of stage *s* and rule *r*
 lies in bank (*r*\ [2:0] + 2\ *s*) mod 8. On random hits each update lands in
 any bank with probability 1/8, so a bank receives 0.5 entries a cycle and
-drains one. Computed from that arrival law, a bank queue holds 8 or more entries
+drains one. Computed from that arrival law, a bank queue holds 9 or more entries
 in about 2.3e-6 of cycles, and one of the eight banks in about 1.8e-5. The
 adding of 2\ *s* spreads one rule index hit in all four stages over four banks.
 
-The counter raises ``upd_stall`` when a queue holds 8 entries (``STALL_LEVEL``).
-A stall on random hits costs fewer than about 15 issue slots, because the
+The counter raises ``upd_stall`` in the cycle in which a queue holds 9 or more
+entries, counted as in the interface specification (Counter partition ports).
+The queue storage then holds 8 or more (``STALL_LEVEL``), because one entry has
+already been taken for the bank's next operation. A stall on random hits costs fewer than about 15 issue slots, because the
 headers still arriving add half an entry a cycle to a bank that drains one, so
 stalls take about 0.03% of the cycles, and the design keeps 0.999 headers and
 3.996 updates a cycle. The workload run measures both figures.
 
 The queue depth follows from the stall loop. In the cycle in which a queue first
-holds 8 entries it holds at most 10, since it held at most 7 before and gains
-at most 3 in a cycle. ``upd_stall`` rises one cycle later, and the issue register
-stops two cycles after that. The headers still to arrive are those issued in
-the 9 cycles up to the one in which the queue reached 8 and in the 2 cycles
-after it, 11 in all, and
-each adds at most 4 entries to one bank while the bank drains one. One
-configuration operation can be queued at a time.
+holds 9 entries it holds at most 11, since it held at most 8 before and gains
+at most 3 in a cycle. ``upd_stall`` is high in that same cycle, and the issue
+register stops two cycles later. A header's updates are counted in a queue from
+the ninth cycle after its issue, so the headers still to arrive are those
+issued in the 9 cycles up to the one in which the queue reached 9 and in the
+cycle after it, 10 in all. Each adds at most 4 entries to one bank while the
+bank drains one. One configuration operation can be queued at a time.
 
 .. list-table:: Queue depth
    :header-rows: 1
@@ -299,17 +301,17 @@ configuration operation can be queued at a time.
    * - Term
      - Entries
    * - occupancy when the stall is detected
-     - 10
-   * - 11 headers still arriving, 3 net each
-     - 33
+     - 11
+   * - 10 headers still arriving, 3 net each
+     - 30
    * - configuration operation
      - 1
    * - peak
-     - 44
+     - 42
    * - depth (``QUEUE_DEPTH``)
      - 48
 
-The four spare entries cover four cycles in which a bank holds issue for flip
+The six spare entries cover six cycles in which a bank holds issue for flip
 queue space during a stall, since each such cycle adds one entry. An entry has
 7 bits of entry address, 14 of length and 2 of kind, so the queues hold
 8 x 48 x 23 = 8,832 flops, which set the counter's size.
