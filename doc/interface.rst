@@ -175,9 +175,8 @@ skid buffer could overflow. The ingress stops for a counter stall (see
 configuration access to a match partition offset from 0x0400 to 0x0fff is
 pending. Such an access is pending from the last nibble of its request on the
 partition's configuration port until the first nibble of the response, so an
-access can take more than one empty slot.
-Window closes at most once every 257 cycles never stop it while no rule is
-cleared (see `Counter partition ports`_).
+access can take more than one empty slot. Window closes at most once every 257
+cycles never stop it while no rule is cleared (see `Counter partition ports`_).
 
 Every accepted header produces exactly one cycle with ``act_valid`` high, and
 actions leave in the order of acceptance. A header accepted at edge *a* drives
