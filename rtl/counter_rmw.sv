@@ -80,10 +80,10 @@ module counter_rmw
   assign window_next = window_sum[31] ? {31{1'b1}} : window_sum[30:0];
 
   // The test takes the sum before saturation, which differs only against thresholds the saturated
-  // count cannot pass, and so keeps the saturation out of the loop.
-  assign threshold_reachable = (threshold < 32'h7fff_ffff);
+  // count cannot reach (2^31 and above), and so keeps the saturation out of the loop.
+  assign threshold_reachable = (threshold < 32'h8000_0000);
   assign crossed = threshold_reachable
-                   && (({2'd0, window_in} + {19'd0, compute_len}) > {1'b0, threshold});
+                   && (({2'd0, window_in} + {19'd0, compute_len}) >= {1'b0, threshold});
   assign testing = (compute_kind == KIND_UPDATE) || (compute_kind == KIND_THRESHOLD);
   assign flip = testing && crossed && !sent_in;
   assign clear = (compute_kind == KIND_CLEAR);

@@ -25,6 +25,16 @@ package acl_model;
   localparam int FLAG_AFTER = 26;
   localparam int FLAG_BEFORE = 4;
 
+  // With the bank queues empty an update is made three cycles after its hit leaves, and one made in
+  // cycle E + 2 or later falls in the window that a close sampled at edge E opens. A bench that keeps
+  // every queue empty around a close may set update_exact to hold the model to that edge.
+  localparam int UPDATE_EXACT = 1;
+
+  // the flip test: window bytes at or above the threshold
+  function automatic bit reaches(longint bytes, longint threshold);
+    return bytes >= threshold;
+  endfunction
+
   // register map
   localparam int TARGET_HUB = 0;
   localparam int TARGET_COUNTER = 5;
@@ -239,6 +249,7 @@ package acl_model;
     // ingress has stalled recently, and no crossing is then taken as sure.
     int update_slack;
     int flag_after;
+    bit update_exact;
     spread_t spreads [$];
 
     // outputs of the last check
@@ -277,6 +288,7 @@ package acl_model;
       crossing_samples = 0;
       update_slack = 0;
       flag_after = FLAG_AFTER;
+      update_exact = 0;
       crossing_fastest = NEVER;
       crossing_slowest = 0;
       core_reset(0);
@@ -513,18 +525,19 @@ package acl_model;
       windows[window_key(e, w)] = state;
     endfunction
 
+    // The walk starts from a key that exists, because Verilator's next() finds nothing after a
+    // missing key, which left every window of a cleared entry in place.
     function void wipe_entry(int e);
       longint key;
       longint end_key;
       end_key = window_key(e + 1, 0);
       key = window_key(e, 0);
-      if (windows.exists(key) || windows.next(key)) begin
-        while (key < end_key) begin
-          longint doomed;
-          doomed = key;
-          if (!windows.next(key)) key = end_key;
-          windows.delete(doomed);
-        end
+      if (!windows.exists(key)) windows[key] = get_window(e, 0);
+      while (key < end_key) begin
+        longint doomed;
+        doomed = key;
+        if (!windows.next(key)) key = end_key;
+        windows.delete(doomed);
       end
     endfunction
 
@@ -545,7 +558,7 @@ package acl_model;
             state = get_window(e, closes.size());
             state.high = state.high + spreads[i].length;
             if (state.high > WINDOW_BYTES_MAX) state.high = WINDOW_BYTES_MAX;
-            if (state.high > longint'(threshold[e]) || (threshold_busy[e] && state.high > longint'(threshold_next[e])))
+            if (reaches(state.high, longint'(threshold[e])) || (threshold_busy[e] && reaches(state.high, longint'(threshold_next[e]))))
               if (state.maybe_time == NEVER) state.maybe_time = spreads[i].act;
             put_window(e, closes.size(), state);
             keep.push_back(spreads[i]);
@@ -566,7 +579,7 @@ package acl_model;
         if (int'(key & 64'hffff_ffff) == closes.size()) begin
           e = int'(key >> 32);
           state = windows[key];
-          if (!threshold_busy[e] && state.low > longint'(threshold[e]) && state.sure_ready > now) begin
+          if (!threshold_busy[e] && reaches(state.low, longint'(threshold[e])) && state.sure_ready > now) begin
             state.sure_ready = now;
             windows[key] = state;
           end
@@ -651,6 +664,10 @@ package acl_model;
       leave = act - (HEADER_TO_ACTION - HIT_LEAVES);
       window_low = closes_up_to(leave - UPDATE_AFTER);
       window_high = closes_up_to(leave + UPDATE_BEFORE + update_slack);
+      if (update_exact && update_slack == 0) begin
+        window_low = closes_up_to(leave + UPDATE_EXACT);
+        window_high = window_low;
+      end
       if (update_slack > 0) begin
         spread_t spread;
         spread.entry = e;
@@ -667,8 +684,8 @@ package acl_model;
           state.low = state.low + longint'(length);
           if (state.low > WINDOW_BYTES_MAX) state.low = WINDOW_BYTES_MAX;
         end
-        if (state.high > low_threshold && state.maybe_time == NEVER) state.maybe_time = act;
-        if (window_low == window_high && update_slack == 0 && state.low > high_threshold && state.sure_ready == NEVER) begin
+        if (reaches(state.high, low_threshold) && state.maybe_time == NEVER) state.maybe_time = act;
+        if (window_low == window_high && update_slack == 0 && reaches(state.low, high_threshold) && state.sure_ready == NEVER) begin
           state.sure_ready = leave + CROSSING_LIMIT;
           state.hit_crossing = state.maybe_time == act;
         end
@@ -812,7 +829,7 @@ package acl_model;
           // the write may flip the rule long before its response comes back
           for (int w = closes_up_to(now); w <= closes.size(); w++) begin
             state = get_window(e, w);
-            if (state.high > longint'(data[31:0]) && state.maybe_time > now) state.maybe_time = now;
+            if (reaches(state.high, longint'(data[31:0])) && state.maybe_time > now) state.maybe_time = now;
             put_window(e, w, state);
           end
         end
@@ -845,8 +862,8 @@ package acl_model;
         window_high = closes_up_to(finish + 2);
         for (int w = window_low; w <= window_high; w++) begin
           state = get_window(e, w);
-          if (state.high > longint'(data[31:0]) && state.maybe_time == NEVER) state.maybe_time = start;
-          if (window_low == window_high && state.low > longint'(data[31:0]) && state.sure_ready == NEVER)
+          if (reaches(state.high, longint'(data[31:0])) && state.maybe_time == NEVER) state.maybe_time = start;
+          if (window_low == window_high && reaches(state.low, longint'(data[31:0])) && state.sure_ready == NEVER)
             state.sure_ready = finish + HEADER_TO_ACTION;
           put_window(e, w, state);
         end
