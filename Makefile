@@ -1,9 +1,6 @@
 LEVELS = manas_acl acl_match acl_counter
 PARTITIONS = acl_match acl_counter
 
-# the counter's ECO and the top with it, each with a sign-off configuration of its own
-ECO_CONFIGS = acl_counter_eco manas_acl_eco
-
 # words of a list without repeats, in their order
 uniq = $(if $(1),$(firstword $(1)) $(call uniq,$(filter-out $(firstword $(1)),$(1))))
 
@@ -28,9 +25,6 @@ include tools/tools.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
-include scripts/eco.mk
-include tools/eco.mk
--include flow/eco.mk
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) bench signoff-early $(addprefix signoff-early-,$(LEVELS)) \
 	check validate ci signoff FORCE
@@ -48,7 +42,7 @@ bench: $(addprefix build/bench/run.,$(addsuffix .log,$(BENCH_RUNS)))
 
 # sign-off configurations and locked limits
 validate:
-	for config in $(addprefix signoff/,$(addsuffix .toml,$(LEVELS) $(ECO_CONFIGS))) $(wildcard signoff/*.limits.toml); do \
+	for config in $(addprefix signoff/,$(addsuffix .toml,$(LEVELS))) $(wildcard signoff/*.limits.toml); do \
 		signoff validate $$config || exit 1; \
 	done
 	signoff lock
@@ -61,19 +55,12 @@ CHECK_JOBS_manas_acl ?= 5
 CHECK_JOBS_acl_match ?= 5
 CHECK_JOBS_acl_counter ?= 4
 
-# the ECO configurations on the patched copy: lock, design and bench
-ECO_SOURCE_CHECKS ?= lock,design,bench
-SOURCE_CHECKS_acl_counter_eco = $(ECO_SOURCE_CHECKS)
-SOURCE_CHECKS_manas_acl_eco = $(ECO_SOURCE_CHECKS)
-CHECK_JOBS_acl_counter_eco ?= 2
-CHECK_JOBS_manas_acl_eco ?= 2
-.PHONY: $(addprefix check-,$(LEVELS) $(ECO_CONFIGS))
+.PHONY: $(addprefix check-,$(LEVELS))
 check: validate
 	mkdir -p build/signoff_ci
-	$(MAKE) eco-source
-	$(MAKE) -j $(words $(LEVELS) $(ECO_CONFIGS)) -k $(addprefix check-,$(LEVELS) $(ECO_CONFIGS))
-$(addprefix check-,$(LEVELS) $(ECO_CONFIGS)): check-%: FORCE
-	signoff run signoff/$*.toml --only $(or $(SOURCE_CHECKS_$*),$(SIGNOFF_SOURCE_CHECKS)) -j $(CHECK_JOBS_$*) --out build/signoff_ci/$* \
+	$(MAKE) -j $(words $(LEVELS)) -k $(addprefix check-,$(LEVELS))
+$(addprefix check-,$(LEVELS)): check-%: FORCE
+	signoff run signoff/$*.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(CHECK_JOBS_$*) --out build/signoff_ci/$* \
 		> build/signoff_ci_$*.log 2>&1; status=$$?; tail -n 25 build/signoff_ci_$*.log; exit $$status
 
 # early sign-off of each level on its placed database, else on its netlist
@@ -103,17 +90,14 @@ ci: check synth signoff-early equivalence $(CI_FLOW_TARGETS)
 
 # whole sign-off, partitions first so that the top's levels check finds their runs, then the
 # project's own checks; the bump sources in signoff/ must be those of the routed top, and
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
-# The counter's ECO and the top with it follow, and the whole passes only if every run and every
-# check passes.
-signoff: $(SIGNOFF_INPUTS) build/manas_acl/power_sources.toml $(ECO_SIGNOFF_INPUTS)
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures; the whole
+# passes only if every run and every check passes
+signoff: $(SIGNOFF_INPUTS) build/manas_acl/power_sources.toml
 	status=0; \
 	grep -v '^#' signoff/manas_acl.bumps.toml | cmp -s - build/manas_acl/power_sources.toml \
 		|| { echo "signoff/manas_acl.bumps.toml is not the routed top's bump list"; status=1; }; \
-	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
-	for level in $(PARTITIONS) manas_acl $(ECO_CONFIGS); do \
+	for level in $(PARTITIONS) manas_acl; do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-own || status=1; \
-	$(MAKE) --no-print-directory check-own-eco || status=1; \
 	exit $$status

@@ -16,12 +16,9 @@ RC_RULES_fast ?= $(PLATFORM_DIR)/rcx_patterns.rules
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.tsv
 
-# Release 1.3 hands off the counter's ECO build and the top's GDS merged with it. The match
-# partition and the top's layout are those of release 1.2.
 HANDOFF_BUILD_acl_match = $(FLOW_BUILD)/acl_match
-HANDOFF_BUILD_acl_counter = $(FLOW_BUILD)/acl_counter_eco
+HANDOFF_BUILD_acl_counter = $(FLOW_BUILD)/acl_counter
 HANDOFF_BUILD_manas_acl = $(FLOW_BUILD)/manas_acl
-HANDOFF_GDS_manas_acl = $(FLOW_BUILD)/manas_acl_eco/6_final.gds
 
 # abstract and timing views: the partitions' from the flow, the top's written here
 HANDOFF_VIEWS_acl_match = $(HANDOFF_BUILD_acl_match)

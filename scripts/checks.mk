@@ -27,8 +27,7 @@ CHECK_MODELS_acl_counter = models/fakeregfile_128x64.sv
 CHECK_MODELS_manas_acl = $(CHECK_MODELS_acl_match) $(CHECK_MODELS_acl_counter)
 CHECK_BLOCKS_manas_acl = acl_match acl_counter
 
-# A level's build folder and sign-off run, which LEVEL_DIR_<level> and SIGNOFF_NAME_<level> move, as
-# for the counter's ECO.
+# A level's build folder and sign-off run, which LEVEL_DIR_<level> and SIGNOFF_NAME_<level> move
 level_dir = $(or $(LEVEL_DIR_$(1)),build/$(1))
 signoff_name = $(or $(SIGNOFF_NAME_$(1)),$(1))
 
@@ -131,14 +130,3 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: FORCE
 	  $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	  status=$$?; grep -h "^PASS\|^FAIL\|^netlist\|^parasitics" $(FLAT_DIR)/$*.log || tail -n 5 $(FLAT_DIR)/$*.log; \
 	  grep -q "^PASS flat" $(FLAT_DIR)/$*.log && exit $$status || exit 1
-
-# The same checks on the counter's ECO build and the top with it. The match partition is unchanged
-# and its own checks are those of the release build.
-ECO_CHECK_SETTINGS = CHECKS_DIR=build/checks_eco FLAT_DIR=build/flat_eco CHECK_LEVELS='acl_counter manas_acl' \
-	LEVEL_DIR_acl_counter=$(ECO_BUILD) SIGNOFF_NAME_acl_counter=acl_counter_eco SIGNOFF_NAME_manas_acl=manas_acl_eco \
-	FOUR_STATE_DIR=build/checks_eco/four_state \
-	FOUR_STATE_FILES='$(addprefix $(ECO_SRC)/,$(FILES_manas_acl) $(MODEL_FILES)) tests/cases/four_state_tb.sv'
-.PHONY: check-own-eco
-check-own-eco:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-source
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-own $(ECO_CHECK_SETTINGS)
