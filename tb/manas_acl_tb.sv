@@ -2727,6 +2727,117 @@ module manas_acl_tb;
     read_counters(ENTRIES, 0);
   endtask
 
+  // Updates into one bank while the banks hold for flip queue room. With window length 1, a tick in every
+  // cycle and threshold 0, every hit falls in a window of its own and flips its rule. H1 hits a stage 0 rule
+  // of the bank alone, one update a cycle, and its flips fill the flip queue of stage 0, so the banks hold for
+  // as long as the ticks come. A few updates into the hold the headers turn to H4, which hits a rule of the
+  // bank in every stage, four updates a cycle, until upd_stall stops the ingress, and ten headers of four
+  // updates still arrive behind the stall. A counter read sent once the ingress has stopped queues behind
+  // them, so with seven updates of H1 waiting at the switch the bank queue takes 7 + 4 + 40 updates and the
+  // read. Once the ticks slow down or stop, every count is read back.
+  localparam int FLOOD_HEADERS = 24;
+  localparam int FLOOD_HOLD = 100;
+  int flood_rule [BANKS][STAGES];
+
+  // an exact rule of stage s on bank b that a header can hit, in the stage's rule window unless it has no free one
+  task automatic choose_flood_rule(int s, int b);
+    int places [$];
+    int pick;
+    int place;
+    flood_rule[b][s] = -1;
+    for (int pass = 0; pass < 2 && flood_rule[b][s] < 0; pass++) begin
+      for (place = (b - 2 * s + 16) % 8; place < RULES; place += 8)
+        if (!rules.active[s][place] && (place / 64 == rule_window[s] / 64) == (pass == 0)) places.push_back(place);
+      while (places.size() > 0 && flood_rule[b][s] < 0) begin
+        pick = random.range(0, places.size() - 1);
+        place = places[pick];
+        places.delete(pick);
+        make_distinct_rule(s, place);
+        if (rules.hittable(random, s, place)) flood_rule[b][s] = place;
+        else rules.drop_rule(s, place);
+      end
+    end
+    if (flood_rule[b][s] < 0) fail($sformatf("no rule of stage %0d on bank %0d can be hit alone", s, b));
+  endtask
+
+  // lead headers of H1, then H4 up to the stall, a read into the hold, and the ticks slowed or stopped
+  task automatic held_flood(int b, int lead, bit slow);
+    int target [STAGES];
+    int s;
+    planned_t p;
+    longint limit;
+    longint accepted;
+    longint ready_high;
+    bit [63:0] data;
+    congested_until = cycle + 1000000;
+    ticks_on(1);
+    traffic(TICK_LEAD + 10);
+    accepted = accepted_count;
+    p.valid = 1;
+    for (int k = 0; k < lead + FLOOD_HEADERS; k++) begin
+      for (int t = 0; t < STAGES; t++) target[t] = (t == 0 || k >= lead) ? flood_rule[b][t] : -1;
+      p.length = 14'(random.range(64, 1518));
+      if (header_for_targets(target, p.header)) plan.push_back(p);
+      else fail($sformatf("no header hits bank %0d with targets %0d, %0d, %0d and %0d", b, target[0], target[1], target[2], target[3]));
+    end
+    limit = cycle + lead + FLOOD_HEADERS + 100;
+    while (hdr_ready === 1'b1 && cycle < limit) @(negedge clk);
+    if (hdr_ready === 1'b1) fail($sformatf("bank %0d: the updates of the held bank never stopped the ingress", b));
+    accepted = accepted_count - accepted;
+    ready_high = 0;
+    s = random.range(0, STAGES - 1);
+    fork
+      check_register(counter_address(0, s, flood_rule[b][s]));
+      begin
+        for (int i = 0; i < FLOOD_HOLD; i++) begin
+          @(negedge clk);
+          if (hdr_ready === 1'b1) ready_high++;
+        end
+        if (slow) ticks_on(100);
+        else ticks_off();
+      end
+    join
+    if (ready_high > 0) fail($sformatf("bank %0d: hdr_ready high in %0d of %0d cycles while the banks held", b, ready_high, FLOOD_HOLD));
+    drain();
+    if (slow) ticks_off();
+    for (int t = 0; t < STAGES; t++) begin
+      read_register(counter_address(0, t, flood_rule[b][t]), data);
+      if (data != model.counter_word(t, flood_rule[b][t]))
+        fail($sformatf("bank %0d, %0d headers of one update first: stage %0d rule %0d counter %016h, expected %016h", b, lead, t,
+                       flood_rule[b][t], data, model.counter_word(t, flood_rule[b][t])));
+    end
+    note($sformatf("bank %0d, %0d headers of one update first: %0d headers taken before the ingress stopped, read of stage %0d in the hold",
+                   b, lead, accepted, s));
+  endtask
+
+  task automatic run_held_flood();
+    int leads [$];
+    int first;
+    int step;
+    int b;
+    drain();
+    ticks_off();
+    // The flip queue of stage 0 gains a message a cycle, a flip and a close in and one out, and the banks
+    // hold from the eleventh update of H1 on, so 11 to 17 headers of H1 leave 1 to 7 of their updates
+    // waiting when those of H4 arrive.
+    leads = '{11, 12, 13, 15, 16, 17};
+    first = random.range(0, BANKS - 1);
+    step = random.range(0, leads.size() - 1);
+    for (int i = 0; i < leads.size(); i++)
+      for (int s = 0; s < STAGES; s++) choose_flood_rule(s, (first + 3 * i) % BANKS);
+    for (int s = 0; s < STAGES; s++) setup_stage(s);
+    default_traffic();
+    generate_mode = GENERATE_IDLE;
+    for (int i = 0; i < leads.size(); i++)
+      for (int s = 0; s < STAGES; s++) set_threshold(s, flood_rule[(first + 3 * i) % BANKS][s], 0);
+    set_window(1);
+    for (int i = 0; i < leads.size(); i++) begin
+      b = (first + 3 * i) % BANKS;
+      held_flood(b, leads[(i + step) % leads.size()], i % 2 == 1);
+    end
+    verify_flips();
+  endtask
+
   // headers one a cycle, each on the next rule of every stage in turn, with lengths that pass every threshold
   task automatic plan_round_robin(int lists [STAGES][$], int count, output int skipped);
     int target [STAGES];
@@ -3708,7 +3819,10 @@ module manas_acl_tb;
         fork run_field_reads(); join
       end
       "same_rule": fork run_same_rule(); join
-      "bank_stall": fork run_bank_stall(); join
+      "bank_stall": begin
+        fork run_bank_stall(); join
+        fork run_held_flood(); join
+      end
       "install": fork run_install(); join
       "read_race": fork run_read_race(); join
       "burst": begin
