@@ -17,7 +17,9 @@ package acl_pkg;
   localparam int BANKS = 8;
   localparam int BANK_ENTRIES = 128;
   localparam int ENTRY_BITS = 7;
-  localparam int QUEUE_DEPTH = 48;
+  // A bank that holds for flip queue room drains nothing, so its queue must take up to 7 + 4 updates
+  // at the stall, the 40 behind it and one config op.
+  localparam int QUEUE_DEPTH = 54;
   localparam int STALL_LEVEL = 8;
 
   // scan chains per level
