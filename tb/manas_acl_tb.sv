@@ -2690,8 +2690,8 @@ module manas_acl_tb;
     ticks_off();
     verify_flips();
 
-    // A bank held by a full flip queue takes every update already in the pipeline behind the stall, about
-    // eleven headers of four updates, so its queue fills past 42 of its 48 places. Every count is read back.
+    // A bank held by a full flip queue takes every update already in the pipeline behind the stall, ten
+    // headers of four updates, so its queue fills to 48 of its 54 places. Every count is read back.
     for (int b = 0; b < BANKS; b++) begin
       int filler;
       int target [STAGES];
