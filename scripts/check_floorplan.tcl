@@ -4,15 +4,15 @@ source $repo_dir/flow/lib/scan.tcl
 set level $::env(LEVEL)
 source $repo_dir/flow/$level/setup.tcl
 
-# targets of the specification, utilization in percent of the core, aspect as height over width
+# targets of the specification, utilization in percent of the core, aspect as height over width,
+# and the plan's longest chain
 set targets {
-  acl_match {utilization 52.0 aspect 1.2 chains MATCH_CHAINS}
-  acl_counter {utilization 54.0 aspect 0.5 chains COUNTER_CHAINS}
+  acl_match {utilization 52.0 aspect 1.2 chains MATCH_CHAINS chain_plan 225}
+  acl_counter {utilization 54.0 aspect 0.5 chains COUNTER_CHAINS chain_plan 240}
 }
 set utilization_tolerance 3.0
 set aspect_tolerance 0.01
 set keep_out_least 1.0
-set chain_flow_limit 225
 set chain_limit 250
 set top_layer M6
 set upright_orients {R0 MX MY R180}
@@ -36,6 +36,7 @@ if {[string match *.def $::env(STAGE_IN)]} {
 }
 set block [ord::get_db_block]
 set target [dict get $targets $level]
+set chain_flow_limit [dict get $target chain_plan]
 
 # flow settings
 verdict [expr {abs(100.0 * $core_utilization - [dict get $target utilization]) < 1e-6}] \

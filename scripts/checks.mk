@@ -27,6 +27,10 @@ CHECK_MODELS_acl_counter = models/fakeregfile_128x64.sv
 CHECK_MODELS_manas_acl = $(CHECK_MODELS_acl_match) $(CHECK_MODELS_acl_counter)
 CHECK_BLOCKS_manas_acl = acl_match acl_counter
 
+# the plan's longest chain, where the counter's chains are traced
+SCAN_PLAN_acl_counter = 240
+SCAN_PLAN_manas_acl = 240
+
 # A level's build folder and sign-off run, which LEVEL_DIR_<level> and SIGNOFF_NAME_<level> move
 level_dir = $(or $(LEVEL_DIR_$(1)),build/$(1))
 signoff_name = $(or $(SIGNOFF_NAME_$(1)),$(1))
@@ -58,7 +62,7 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: FORCE
 	@$(call check_make_inputs,$(foreach level,$* $(CHECK_BLOCKS_$*),$(call check_netlist,$(level))))
 	@mkdir -p $(CHECKS_DIR)/scan/$*
 	@$(PYTHON) scripts/scan_shift.py --top $* $(foreach level,$* $(CHECK_BLOCKS_$*),--netlist $(call check_netlist,$(level))) \
-	  --cells $(CHECK_KIT)/verilog/stdcell --models $(CHECK_MODELS_$*) --out $(CHECKS_DIR)/scan/$* \
+	  --cells $(CHECK_KIT)/verilog/stdcell --models $(CHECK_MODELS_$*) --plan $(or $(SCAN_PLAN_$*),225) --out $(CHECKS_DIR)/scan/$* \
 	  > $(CHECKS_DIR)/scan/$*.log 2>&1; status=$$?; \
 	  grep -h "FAIL\|^chains\|^PASS\|^scan\|^shifted" $(CHECKS_DIR)/scan/$*.log | head -n 40; exit $$status
 

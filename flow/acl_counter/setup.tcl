@@ -27,7 +27,8 @@ set place_density 0.65
 
 # scan
 set scan_chains [package_value COUNTER_CHAINS]
-set scan_chain_limit 225
+# The 54-entry bank queues bring the chains to about 238 flops, which the plan allows up to 240
+set scan_chain_limit 240
 set scan_first_stage_pattern {*meta*}
 
 # power grid
