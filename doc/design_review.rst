@@ -9,8 +9,9 @@ design as frozen together with its measured power, found AR-1 to AR-4. The
 open items of release 1.0 gave RR-1 to RR-4, which changed the specification
 or the constraints for release 1.1. The clock gates that release 1.2 puts on
 every SRAM port were reviewed in the same way, from the requirements and the
-plan alone, and gave CG-1 to CG-4. Every fault is fixed in the plan and the
-interface specification.
+plan alone, and gave CG-1 to CG-4. The threshold ECO of release 1.3 gave EC-1
+to EC-10, and the deeper bank queues of release 1.4 QD-1 to QD-8. Every fault
+is fixed in the plan and the interface specification, or listed as open.
 
 Testbench runs are named by their ``+test`` argument, and ``crossing_latency`` is
 the assertion on the crossing latency at ``act_*``. Layout runs are named by
@@ -236,7 +237,8 @@ their record under ``runs/``.
        hold the banks, because a stage makes at most one flip per rule and
        one close message a window and its queue sends one message a cycle.
        Above that rate the banks hold, and nothing is lost.
-     - ``idle_windows``, its phases at the bound and above it
+     - ``idle_windows``, its phases at the bound and above it, and
+       ``bank_stall``, its held banks flooded with updates (QD-1)
    * - RR-3
      - Both modes held ``scan_en`` by case analysis, so its tree to the scan
        flops and clock gates was never timed or held to the slew limits, and
@@ -448,3 +450,91 @@ the plan have been corrected for every row.
        change to ``eco/threshold_equal.patch``.
      - sign-off of both ECO configurations, and the check that the committed
        ``[frozen]`` table is the ECO stage's
+
+
+Review of the queue depth
+-------------------------
+
+QD-1 is the fault that release 1.4 fixes, found in a simulation of release
+1.3. The deeper queues were then reviewed in one independent pass, from the
+requirements, the plan and the interface specification alone, which gave QD-2
+to QD-8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 32 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - QD-1
+     - Window length 1 and a tick in every cycle, threshold 0, and headers
+       that hit one stage 0 rule of bank 0, so that the banks hold for flip
+       queue room as long as the ticks run. Headers that hit a rule of bank 0
+       in all four stages follow. The held bank takes no entry, so its queue
+       is offered up to 7 + 4 + 40 updates and a counter read, 52 entries
+       against 48, and counts are lost.
+     - serious
+     - The queues hold 54 entries, six lanes of nine rows. The plan derives
+       the depth with no entry taken during a hold, which has no bound in
+       time. The stall level and both latencies are unchanged.
+     - ``bank_stall``, its held flood in six banks, which fails on 48 entries
+       (``runs/counter-queue-depth.rst``)
+   * - QD-2
+     - The plan described no layout with 54-entry queues, since the release
+       1.3 counter is an ECO that keeps every flop of the routed 48-entry
+       counter.
+     - serious
+     - Release 1.4 takes the threshold change into the RTL and lays out the
+       counter and the top again in the fixed outlines. The plan's RTL freeze
+       section says so, and marks the ECO as the build of release 1.3.
+     - sign-off of every level at release 1.4
+   * - QD-3
+     - The counter's utilization in its fixed outline was not given, and
+       1,104 more flops take it past the 54% target by more than 3 points.
+     - serious
+     - The plan gives 58.1% placed. The outline stays, since it is fixed at
+       RTL freeze, and the miss is listed in ``signoff/pending``.
+     - the floorplan check, which fails. Open.
+   * - QD-4
+     - The counter's chains were estimated at about 230 flops, where the
+       plan's own register count gives about 238.
+     - minor
+     - The plan gives the synthesized 15,210 flops and 237 to 238 a chain,
+       stitched to at most 240.
+     - the floorplan check and the scan shift check
+   * - QD-5
+     - The size of the first synthesis was credited to the 54-entry queues,
+       which came after it.
+     - minor, wording
+     - The plan gives 48 entries for the first synthesis and the count with
+       54.
+     - \-
+   * - QD-6
+     - With no closes and no flips, updates of stage 3 issued in most banks
+       at once reserve more flip queue places than are kept free, so the
+       banks hold. The specification said the flip queues never hold the
+       banks at the 257-cycle close rate, whatever the thresholds.
+     - minor
+     - The specification and the plan say that the flip queues never fill at
+       that rate, and that reservations can hold the banks for a few cycles
+       at any close rate.
+     - ``workload``, whose throughput at the 257-cycle close rate includes
+       any such hold. No run shows one.
+   * - QD-7
+     - "Until the cycle in which its bank makes it" could be read to count an
+       entry one cycle longer than ``upd_stall`` does.
+     - minor, wording
+     - An entry is counted through the cycle in which its bank starts its
+       read-modify-write.
+     - No run checks the cycle in which ``upd_stall`` rises. Open.
+   * - QD-8
+     - The ``bank_stall`` run sends no configuration operation at the rise of
+       the stall, so it was taken to reach 51 entries, not the peak of 52.
+     - minor
+     - Not a fault. Its counter read enters once the ingress has stopped,
+       within the bound's one configuration operation. A probe of the
+       storage count beside the testbench read 52 in two banks.
+     - ``bank_stall``, which checks the counts, not the storage level

@@ -452,12 +452,12 @@ counted along the chains in the hand-off netlists.
    * - [123:60]
      - ``u_counter``, chains 0 to 63
      - ``clk``
-     - 220 to 221
+     - 237 to 238
 
-The chains hold 22,756 flops. They are stitched to at most 225 flops
-(``flow/manas_acl/setup.tcl``), below the limit of 250, which leaves room for
-ECO flops. A load or unload takes 221 shift cycles, the length of the longest
-chain. Both resets must be applied after a shift before traffic resumes, in
+The chains hold 23,860 flops. The top's and the match partition's are stitched
+to at most 225 flops, and the counter's to at most 240 (``setup.tcl`` of each
+level under ``flow/``), below the limit of 250. A load or unload takes 238
+shift cycles, the length of the longest chain. Both resets must be applied after a shift before traffic resumes, in
 the order given in `Resets`_.
 
 ``func`` holds ``scan_en`` at 0 by case analysis. In ``shift`` it is timed like
@@ -486,24 +486,11 @@ hand-off by that script, the top's with the partitions' ``shift`` views of the
 same corner. The chip needs the views of the top, and the partitions' views
 serve a hierarchical timing run.
 
-Release 1.3 hands off the counter partition of its ECO build
-(``build/acl_counter_eco``), in which a rule flips when its window bytes reach
-its threshold. Its layout, netlist, parasitics and timing views are new. Its
-abstract has the same pins, obstructions and supply pins as release 1.2's, so
-the top keeps its routed layout and netlist, and the top's GDS is merged again
-with the ECO counter. The top's own timing views are written with the ECO
-counter's views, and the flat timing of the hand-off reads the ECO counter's
-netlist and parasitics. The match partition's files and every level's
-constraints are those of release 1.2.
-
-The hand-offs of releases 1.2 and 1.3, each written by ``make handoff`` in a
-clean clone of its commit, were compared file by file (``runs/release.rst``,
-Release 1.3). Of the 84 files, 26 are the same bytes in both: the 14 of the
-match partition, the counter's abstract and constraints, the top's abstract,
-netlist, parasitics and constraints, and the flat timing summaries of the fast
-corner in both modes. The other 58 differ: the counter's GDS, netlist,
-parasitics and timing views, the top's GDS and timing views, and the top's
-flat timing reports, whose worst paths and slacks follow the ECO counter.
+Each level is handed off from its own build. The counter partition's outline,
+pins, pin order and supply pins are those of every earlier release, so the top
+takes it in the same place. Its layout, netlist, parasitics and timing views
+are new in release 1.4, which lays it out again with 54-entry bank queues, and
+the top is laid out again with its views.
 
 Each level has a folder of its own, named after the level, with the files
 below. *corner* is ``slow``, ``typical`` or ``fast`` and *mode* is ``func`` or

@@ -286,14 +286,14 @@ holds, and then makes the entry touched. The four operations act as follows.
        A read makes no flip test.
 
 The flip test sets flip_sent and sends a flip for the rule to its stage when
-window_bytes >= threshold and flip_sent is 0. This is the test of release 1.3,
-the ECO build. Release 1.2, the base RTL, flips only when window_bytes >
-threshold. Threshold values in this document are those of release 1.3, and in
-release 1.2 a threshold of *T* acts as *T* + 1 wherever it is compared, apart
-from all ones, which disables the burst in both. In release 1.2 a threshold
-write therefore flips the rule only when it is below window_bytes, a threshold
-write to an untouched entry never flips, and a threshold of 0 flips on the
-first update of at least one byte. The two releases differ in nothing else.
+window_bytes >= threshold and flip_sent is 0. This is the test since release
+1.3, and threshold values in this document are those of release 1.3 and later.
+Release 1.2 flips only when window_bytes > threshold, so there a threshold of
+*T* acts as *T* + 1 wherever it is compared, apart from all ones, which disables
+the burst in both. In release 1.2 a threshold write therefore flips the rule
+only when it is below window_bytes, a threshold write to an untouched entry
+never flips, and a threshold of 0 flips on the first update of at least one
+byte.
 
 Between two closes a rule flips at most once, unless it is cleared. A rule
 clear sets flip_sent to 0, so the rule can flip once more in the same window
@@ -885,8 +885,12 @@ too, so no flip sets a flag in a later window.
 Between two closes a stage makes one close message and, for each rule that is
 not cleared, at most one flip, and its flip queue sends one message a cycle.
 When successive closes are at least 257 cycles apart and no rule is cleared,
-the messages of a window never exceed its cycles, so the flip queues never hold
-the banks, whatever the thresholds. A rule clear adds its clear message and
+the messages of a window never exceed its cycles, so the flip queues never fill,
+whatever the thresholds. The banks can still hold for a few cycles at any close
+rate, because every update, threshold write and rule clear reserves a place in
+the flip queue of its stage from its issue until its message is queued, and
+operations of one stage issued by most banks at once reserve more places than
+are kept free. A rule clear adds its clear message and
 lets its rule flip once more, so with rule clears the banks may hold for a few
 cycles even at this close rate. Up to this close rate the throughput of
 `Header and action`_ holds with every rule flipping in every window. At a
@@ -897,11 +901,14 @@ update, flip, clear or close is lost or repeated, and every count stays exact.
 
 ``upd_stall`` is high in cycle *n* when any bank queue holds 9 or more entries
 in cycle *n*. An entry is counted from the edge at which it enters its queue
-until the cycle in which its bank makes it. During a hold for flip queue space,
+through the cycle in which its bank starts the entry's read-modify-write, which
+a hold delays. During a hold for flip queue space,
 and in the cycle after it, a queue that was empty when the hold began raises
-``upd_stall`` at 8 entries. It is also high in reset and during the reset
-walk. When ``upd_stall`` is high in cycle *c*, the top issues no header in
-cycle *c* + 2.
+``upd_stall`` at 8 entries. A held bank makes no entry, so once one of its
+queues has raised ``upd_stall`` it stays high until the hold ends, however long
+the hold lasts. Each bank queue takes every update that can still arrive then.
+``upd_stall`` is also high in reset and during the reset walk. When
+``upd_stall`` is high in cycle *c*, the top issues no header in cycle *c* + 2.
 
 
 Configuration ports

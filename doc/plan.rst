@@ -47,7 +47,8 @@ column, 80,131 cells in all, and layout adds the clock trees, scan, hold and
 repair buffers, about 102,000 placed cells in all. The match partition is far
 below the first estimate because its AND tree maps to wide AND and AO cells,
 about three cells for each rule and field pair. The counter is above it because
-of the 48-entry conflict queues with five write ports a bank. ``RULES`` is
+of the 48-entry conflict queues with five write ports a bank, which are 54
+entries since release 1.4 (44,119 cells at synthesis). ``RULES`` is
 already at its upper bound, and no logic is added to reach the estimate.
 
 Every size comes from the package ``acl_pkg``, and the partitions are
@@ -285,14 +286,24 @@ headers still arriving add half an entry a cycle to a bank that drains one, so
 stalls take about 0.03% of the cycles, and the design keeps 0.999 headers and
 3.996 updates a cycle. The workload run measures both figures.
 
-The queue depth follows from the stall loop. In the cycle in which a queue first
-holds 9 entries it holds at most 11, since it held at most 8 before and gains
-at most 3 in a cycle. ``upd_stall`` is high in that same cycle, and the issue
-register stops two cycles later. A header's updates are counted in a queue from
-the ninth cycle after its issue, so the headers still to arrive are those
-issued in the 9 cycles up to the one in which the queue reached 9 and in the
-cycle after it, 10 in all. Each adds at most 4 entries to one bank while the
-bank drains one. One configuration operation can be queued at a time.
+The queue depth follows from the stall loop and from the hold for flip queue
+room. While a bank holds, it takes no entry from its queue, and a hold lasts as
+long as a flip queue lacks room. With a close in every cycle that has no bound,
+so the depth must take every entry that can arrive after the stall with none
+taken. Entries are counted here in the queue storage, without the one that the
+bank has already taken for its next operation.
+
+In the cycle before the one in which a queue reaches the stall level, its
+storage holds at most 7 entries, and in that cycle it gains at most 4 updates.
+``upd_stall`` is high in that same cycle, and the issue register stops two
+cycles later. A header's updates are counted in a queue from the ninth cycle
+after its issue, so the headers still to arrive are those issued in the 9
+cycles up to the one in which the queue reached the level and in the cycle after
+it, 10 in all. Each adds at most 4 entries to one bank. Only one configuration
+operation is queued in the whole counter at a time, and the next one is issued
+only after the bank has made it. While the bank holds, the storage only grows,
+so ``upd_stall`` stays high and no further header is issued. The same count
+holds after every later rise of the stall.
 
 .. list-table:: Queue depth
    :header-rows: 1
@@ -300,21 +311,25 @@ bank drains one. One configuration operation can be queued at a time.
 
    * - Term
      - Entries
-   * - occupancy when the stall is detected
-     - 11
-   * - 10 headers still arriving, 3 net each
-     - 30
+   * - storage before the cycle in which the stall level is reached
+     - 7
+   * - updates of that cycle
+     - 4
+   * - 10 headers still arriving, 4 each, none taken while the bank holds
+     - 40
    * - configuration operation
      - 1
    * - peak
-     - 42
-   * - depth (``QUEUE_DEPTH``)
-     - 48
+     - 52
+   * - depth (``QUEUE_DEPTH``, 6 lanes of 9 rows)
+     - 54
 
-The six spare entries cover six cycles in which a bank holds issue for flip
-queue space during a stall, since each such cycle adds one entry. An entry has
-7 bits of entry address, 14 of length and 2 of kind, so the queues hold
-8 x 48 x 23 = 8,832 flops, which set the counter's size.
+Without a hold the bank takes one entry a cycle, so the ten headers add 3 net
+each and the peak is 42. The 54 entries leave two spare at the peak of a hold,
+which the ``bank_stall`` run reaches. The lanes stay at six because a bank takes
+five writes in a cycle, so the depth grows by whole rows. An entry has 7 bits of
+entry address, 14 of length and 2 of kind, so the queues hold
+8 x 54 x 23 = 9,936 flops, which set the counter's size.
 
 A write to a field SRAM or the action SRAM, and an action read, take one lookup
 slot. While such an access is pending, the hub asks the ingress for empty slots,
@@ -355,7 +370,9 @@ update, threshold write or rule clear, and fills or releases the place when the
 result register loads. Banks issue only while every flip queue has at least 9
 places neither filled nor reserved, so the eight banks and the close always find
 room. On random hits a stage sees about one operation a cycle, which keeps about
-3 places reserved, so the hold acts only after a burst of flips for one stage.
+3 places reserved. The banks hold after a burst of flips for one stage, and for
+a few cycles when most banks issue operations of one stage at once, as after a
+stall, at any close rate.
 
 A rule clear sends its clear message through the same queue behind the flips
 already there, and its response waits until that message has left, so the
@@ -501,14 +518,16 @@ Scan
 ----
 
 Scan is full, and every chain holds at most 225 flops, which leaves room for ECO
-flops under the limit of 250. A chain has one clock domain and stays within one
+flops under the limit of 250. The counter's chains are stitched to at most 240
+flops, because its queues grew from 48 to 54 entries after its chains were
+planned, which leaves room for about 10 ECO flops a chain. A chain has one clock domain and stays within one
 level. Each partition's chains end at its own ``scan_in`` and ``scan_out``
 ports, which the top connects to its own (interface specification, Scan). Flops
 are swapped to scan flops after the floorplan and stitched by location after a
 first global placement. The chain lengths as laid out are given in the
 integration notes (Scan).
 
-.. list-table:: Chains (flop counts are estimates before synthesis)
+.. list-table:: Chains (flop counts are estimates before synthesis, the counter's from its synthesis with 54-entry queues)
    :header-rows: 1
    :widths: 22 22 18 18 20
 
@@ -523,10 +542,10 @@ integration notes (Scan).
      - 2,700
      - about 160
    * - counter partition
-     - about 13,600
+     - 15,210
      - 64
-     - 14,400
-     - about 213
+     - 15,360
+     - 237 to 238
    * - top, ``clk``
      - about 2,100
      - 10
@@ -538,7 +557,7 @@ integration notes (Scan).
      - 450
      - about 215
 
-The counter's flops are the queues (8,832), the touched flags (1,024), about
+The counter's flops are the queues (9,936), the touched flags (1,024), about
 330 per bank in the issue, read, result and write-in-progress registers, the
 flip queues (about 750) and the feedthrough (84). The top's chains 0 to 9 are
 clocked by ``clk`` and chains 10 and 11 by ``ring_clk``.
@@ -683,8 +702,11 @@ The RTL is frozen at commit ``31ffee7``, and from then on an RTL change needs
 a written reason. One change followed, in the top's ring crossing (commit
 ``bc2463f``), and the layout pass of ``runs/closure.rst`` took it up. The
 outlines below were fixed from the placed cell area of the frozen RTL and are
-the ones that every later run uses. Release 1.3 changes the flip test without
-touching the frozen RTL, by the ECO of `Threshold ECO of release 1.3`_.
+the ones that every later run uses. Release 1.3 changed the flip test without
+touching the frozen RTL, by the ECO of `Threshold ECO of release 1.3`_. Release
+1.4 takes that change into the RTL and deepens the bank queues from 48 to 54
+entries (`Queues and throughput`_), and the counter and the top are laid out
+again from the RTL in the same outlines.
 
 .. list-table:: Fixed outlines
    :header-rows: 1
@@ -704,7 +726,7 @@ touching the frozen RTL, by the ECO of `Threshold ECO of release 1.3`_.
      - 220.482 x 110.430 um
      - 24,348 um\ :sup:`2`
      - 2.00 : 1
-     - 55.9% placed (target 54%)
+     - 58.1% placed (target 54%), 55.9% with 48-entry queues
    * - ``manas_acl``
      - 366.660 x 549.990 um
      - 201,659 um\ :sup:`2`
@@ -715,7 +737,10 @@ The match partition is smaller than the plan's 176.4 x 211.7 um because its cell
 area came out at about 1,600 um\ :sup:`2` instead of 3,150. The counter is
 larger than the plan's 197.1 x 98.6 um because its queues and read-modify-write
 logic came out at about 9,000 um\ :sup:`2` instead of 6,000. The top follows
-from the partitions and the channels.
+from the partitions and the channels. The 54-entry queues add 1,104 flops and
+about 530 um\ :sup:`2` of placed cells to the counter in its fixed outline, so it
+places at 58.1%, outside the 3 points that the floorplan check allows around
+the 54% target. That miss is open.
 
 
 Power
@@ -929,6 +954,12 @@ every run.
 
 Threshold ECO of release 1.3
 ----------------------------
+
+This section is the plan of release 1.3, which carried the change as an ECO.
+Since release 1.4 the change is in the RTL, model and testbench, and the
+counter is laid out again from them. The patch, the ECO stage and its sign-off
+configurations stay in the tree outside the build, and run at commit
+``bd03ea4``.
 
 Release 1.3 changes one rule: a rule flips when its window bytes reach the
 threshold instead of when they pass it (interface specification, Counters and
@@ -1276,7 +1307,7 @@ first update or threshold write of every window, an update of length 0
 included. A rule installed with threshold 0 is therefore in burst before its
 enable bit is set. The change still gives at most one flip per rule between two
 closes, apart from a rule that is cleared, so the close rate up to which the
-flip queues never hold the banks is unchanged, even with every rule at 0
+flip queues never fill is unchanged, even with every rule at 0
 (interface specification, Counter partition ports).
 
 Software that carries its release 1.2 thresholds over adds 1 to each, except
