@@ -493,7 +493,7 @@ to QD-8.
      - sign-off of every level at release 1.4
    * - QD-3
      - The counter's utilization in its fixed outline was not given, and
-       1,104 more flops take it past the 54% target by more than 3 points.
+       1,120 more flops take it past the 54% target by more than 3 points.
      - serious
      - The plan gives 58.1% placed. The outline stays, since it is fixed at
        RTL freeze, and the miss is listed in ``signoff/pending``.

@@ -454,7 +454,7 @@ counted along the chains in the hand-off netlists.
      - ``clk``
      - 237 to 238
 
-The chains hold 23,860 flops. The top's and the match partition's are stitched
+The chains hold 23,876 flops. The top's and the match partition's are stitched
 to at most 225 flops, and the counter's to at most 240 (``setup.tcl`` of each
 level under ``flow/``), below the limit of 250. A load or unload takes 238
 shift cycles, the length of the longest chain. Both resets must be applied after a shift before traffic resumes, in

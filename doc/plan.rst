@@ -737,7 +737,7 @@ The match partition is smaller than the plan's 176.4 x 211.7 um because its cell
 area came out at about 1,600 um\ :sup:`2` instead of 3,150. The counter is
 larger than the plan's 197.1 x 98.6 um because its queues and read-modify-write
 logic came out at about 9,000 um\ :sup:`2` instead of 6,000. The top follows
-from the partitions and the channels. The 54-entry queues add 1,104 flops and
+from the partitions and the channels. The 54-entry queues add 1,120 flops and
 about 530 um\ :sup:`2` of placed cells to the counter in its fixed outline, so it
 places at 58.1%, outside the 3 points that the floorplan check allows around
 the 54% target. That miss is open.

@@ -39,8 +39,9 @@ Fix
 The bank queues hold 54 entries, six lanes of nine rows (``QUEUE_DEPTH`` in
 ``acl_pkg``). The depth is derived in ``doc/plan.rst`` (Queues and
 throughput). The stall level, ``upd_stall`` and both latencies are unchanged.
-The 1,104 new flops take the counter's scan chains from 221 to 238 flops, so
-its stitch limit was raised from 225 to 240, below the limit of 250.
+The 1,120 new flops, 1,104 of storage and 16 of row pointers, take the
+counter's scan chains from 221 to 238 flops, so its stitch limit was raised
+from 225 to 240, below the limit of 250.
 
 With 54 entries the run passes on the default seed and on seeds 1, 2, 3, 17
 and 123456, and with ``RULES`` at 160 on seeds 1 to 4. A probe of the queue

@@ -2,18 +2,18 @@ name,figure,value
 acl_counter,bench_cycles,64681
 acl_counter,bench_packets_per_cycle,1
 acl_counter,bench_updates_per_cycle,4
-acl_counter,cell_area_um2,9047.41
+acl_counter,cell_area_um2,9620.73
 acl_counter,core_area_um2,23637.7
 acl_counter,die_area_um2,24347.8
 acl_counter,excepted_endpoints,0
 acl_counter,exceptions,1
-acl_counter,hold_slack_ns,0.009323
+acl_counter,hold_slack_ns,0.009691
 acl_counter,period_ns,1
-acl_counter,power_mw,46.3302
-acl_counter,setup_slack_ns,0.008019
-acl_counter,synth_cells,42491
-acl_counter,timed_endpoints,74822
-acl_counter,wire_length_um,439107
+acl_counter,power_mw,46.5362
+acl_counter,setup_slack_ns,0.023073
+acl_counter,synth_cells,44103
+acl_counter,timed_endpoints,80566
+acl_counter,wire_length_um,488381
 acl_counter_eco,bench_cycles,64681
 acl_counter_eco,bench_packets_per_cycle,1
 acl_counter_eco,bench_updates_per_cycle,4
@@ -47,19 +47,19 @@ acl_match,wire_length_um,347169
 manas_acl,bench_cycles,64681
 manas_acl,bench_packets_per_cycle,1
 manas_acl,bench_updates_per_cycle,4
-manas_acl,cell_area_um2,1276.74
+manas_acl,cell_area_um2,1281.29
 manas_acl,core_area_um2,201659
 manas_acl,die_area_um2,201659
 manas_acl,excepted_endpoints,892
 manas_acl,exceptions,13
-manas_acl,hold_slack_ns,0.00844
+manas_acl,hold_slack_ns,0.007317
 manas_acl,max_delays_ns,1
 manas_acl,period_ns,1
-manas_acl,power_mw,205.815
-manas_acl,setup_slack_ns,0.027449
+manas_acl,power_mw,205.996
+manas_acl,setup_slack_ns,0.020393
 manas_acl,synth_cells,5274
 manas_acl,timed_endpoints,11712
-manas_acl,wire_length_um,242699
+manas_acl,wire_length_um,243045
 manas_acl_eco,bench_cycles,64681
 manas_acl_eco,bench_packets_per_cycle,1
 manas_acl_eco,bench_updates_per_cycle,4
