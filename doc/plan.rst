@@ -288,9 +288,9 @@ stalls take about 0.03% of the cycles, and the design keeps 0.999 headers and
 
 The queue depth follows from the stall loop and from the hold for flip queue
 room. While a bank holds, it takes no entry from its queue, and a hold lasts as
-long as a flip queue lacks room. With a close in every cycle that has no bound,
-so the depth must take every entry that can arrive after the stall with none
-taken. Entries are counted here in the queue storage, without the one that the
+long as a flip queue lacks room. With a close in every cycle a hold has no
+bound, so the depth must take every entry that can arrive after the stall, with
+none taken. Entries are counted here in the queue storage, without the one that the
 bank has already taken for its next operation.
 
 In the cycle before the one in which a queue reaches the stall level, its
@@ -326,9 +326,9 @@ holds after every later rise of the stall.
 
 Without a hold the bank takes one entry a cycle, so the ten headers add 3 net
 each and the peak is 42. The 54 entries leave two spare at the peak of a hold,
-which the ``bank_stall`` run reaches. The lanes stay at six because a bank takes
-five writes in a cycle, so the depth grows by whole rows. An entry has 7 bits of
-entry address, 14 of length and 2 of kind, so the queues hold
+which the ``bank_stall`` run reaches. A bank takes up to five writes a cycle,
+one a lane, so the queue keeps its six lanes and grows by whole rows. An entry
+has 7 bits of entry address, 14 of length and 2 of kind, so the queues hold
 8 x 54 x 23 = 9,936 flops, which set the counter's size.
 
 A write to a field SRAM or the action SRAM, and an action read, take one lookup

@@ -482,6 +482,51 @@ extraction.
      - \-
      - 0
      - 163,712
+   * - ``counter-queue-depth``
+     - counter
+     - final, flow
+     - +11.7
+     - 0
+     - +10.1
+     - 86
+     - 0
+     - 14,237
+   * - ``counter-queue-depth``
+     - top
+     - final, flow
+     - +13.9
+     - 0
+     - +1.2
+     - 9
+     - 0
+     - 163,717
+   * - ``release``
+     - match
+     - sign-off, record, ``ff14756``
+     - +74.0
+     - 0
+     - +14.3
+     - 718
+     - 0
+     - 17,922
+   * - ``release``
+     - counter
+     - sign-off, record, ``ff14756``
+     - +23.1
+     - 0
+     - +9.7
+     - 86
+     - 0
+     - 14,237
+   * - ``release``
+     - top
+     - sign-off, record, ``ff14756``
+     - +20.4
+     - 0
+     - +7.3
+     - 9
+     - 0
+     - 163,717
 
 The top's area includes its partitions' outlines. Flat timing across the
 hierarchy is recorded in ``manas_acl-eco``, ``closure`` and, for the release
