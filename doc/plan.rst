@@ -267,6 +267,10 @@ through the window add and the compare. The burst SRAM's read data reaches
    * - slack
      - +55.9
 
+In the counter laid out again for release 1.4, the worst loop path has the same
+ends, ``forward_new`` to ``message_valid[1]`` of bank 7, with +64.6 ps in flat
+timing at the slow corner.
+
 
 Queues and throughput
 ---------------------
