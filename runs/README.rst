@@ -527,6 +527,33 @@ extraction.
      - 9
      - 0
      - 163,717
+   * - ``release``
+     - match
+     - sign-off, release bars, ``b510d6a``
+     - +74.0
+     - 0
+     - +14.3
+     - 718
+     - 0
+     - 17,922
+   * - ``release``
+     - counter
+     - sign-off, release bars, ``b510d6a``
+     - +23.1
+     - 0
+     - +9.7
+     - 86
+     - 0
+     - 14,237
+   * - ``release``
+     - top
+     - sign-off, release bars, ``b510d6a``
+     - +20.4
+     - 0
+     - +7.3
+     - 9
+     - 0
+     - 163,717
 
 The top's area includes its partitions' outlines. Flat timing across the
 hierarchy is recorded in ``manas_acl-eco``, ``closure`` and, for the release

@@ -6,6 +6,112 @@ of its commit, followed by ``make handoff`` in the same checkout. The newest
 comes first, and the records of earlier releases are kept as they were
 written.
 
+Release 1.4, make signoff with the release bars
+-----------------------------------------------
+
+Run: a clone of commit ``b510d6a`` beside the folder that holds the
+specification's lock, with an empty ``build/``, ``make -j 2 THREADS=4
+SIGNOFF_JOBS=10 signoff SIGNOFF_ARGS=--release``, from 00:43 to 01:57
+(1 h 14 min), exit 0. The rebuild of every level from RTL to GDS and views
+took about 4 minutes, the three whole runs about 14, 17 and 24 minutes, and
+``make check-own`` 15 minutes. In the same checkout ``make handoff`` ran beside
+the sign-off runs, from 00:47 to 01:06 (19 minutes), and its six flat runs and
+its manifest passed::
+
+    PASS manifest: 84 files, commit b510d6a491776f9b30e4a5b23edb42f781cd780a, build/handoff/manifest.tsv
+
+Release 1.4 deepens the counter's bank queues from 48 to 54 entries, so that a
+bank held for flip queue room takes every update behind a stall
+(``runs/counter-queue-depth.rst``), and takes the flip test at equality of
+release 1.3 into the RTL, model and testbench. The counter and the top are laid
+out again from the RTL, and the match partition's layout is unchanged. The
+figures were first written by a whole run with ``--record`` on the same design
+in the working checkout (``ff14756``, whose figures ``b510d6a`` commits), and
+the record check of this run passed at every level against them.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Configuration
+     - Verdict
+     - Report line
+   * - ``acl_match``
+     - SIGNOFF PASS, 14 minutes
+     - ``SIGNOFF PASS acl_match: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``acl_counter``
+     - SIGNOFF PASS, 17 minutes
+     - ``SIGNOFF PASS acl_counter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``manas_acl``
+     - SIGNOFF PASS, 24 minutes
+     - ``SIGNOFF PASS manas_acl: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``make check-own``
+     - pass
+     - scan, four-state, SLVT and flat timing in all six contexts
+
+Slack at the slow corner in ``func``, hold at the fast corner and the power of
+sign-off's workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Configuration
+     - Setup (ps)
+     - Hold (ps)
+     - Workload power (mW)
+   * - ``acl_match``
+     - +74.0
+     - +14.3
+     - 38.1
+   * - ``acl_counter``
+     - +23.1
+     - +9.7
+     - 46.5
+   * - ``manas_acl``
+     - +20.4
+     - +7.3
+     - 206.0
+
+Every chain shifts (124 chains of 121 to 238 flops, 23,876 flops; the counter's
+64 of 237 to 238), the four-state run leaves no control output unknown, and the
+SLVT share is 0.1%, 0.1% and 0.0%. Flat timing passes in all six contexts, with
+the top's worst setup +13.1 ps (``func``, slow), its worst hold +13.2 ps and
+the counter's +9.7 ps (fast), the clock insertion 585.2 ps, and every SRAM input
+at 10 ps of hold or more at the fast corner.
+
+Layouts
+~~~~~~~
+
+The DEF, GDS and netlist of every level are the same bytes as those of the
+build in the working checkout on which the record run was made. The match
+partition's DEF, GDS, netlist, abstract and slow view, and the counter's
+abstract, are the same bytes as those of a clean build of ``bd03ea4``, so the
+top takes the counter in the same place with the same pins.
+
+Mutants
+~~~~~~~
+
+Only the design's twelve bench runs count, with the release bars: match 27 of
+30 and control 18 of 20, counter 29 of 30 and 20 of 20, top 30 of 30 and 19 of
+20. The survivors are those argued under release 1.2 below: match 25, 29, 30
+and control 104 and 107, counter 8 and top control 95. The counter's draw
+comes from its changed RTL, and its survivor is the same mutant of
+``cfg_rx``.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The floorplan check is not part of ``make signoff``. Run on the counter's
+  placement, it fails on a placed utilization of 58.1% against 54% within 3
+  points, which ``signoff/pending`` lists.
+- The hand-off was not compared file by file with release 1.3's.
+- The idle power of ``make idle-power`` was not measured.
+
+
 Release 1.3, make signoff with the release bars
 -----------------------------------------------
 
