@@ -1,6 +1,20 @@
 Continuous integration from a clean clone
 =========================================
 
+Release 1.4, after the release run: ``HOME= bash .ci/run`` in a fresh clone
+of ``68be5dd`` with an empty ``build/`` failed (exit 2) in 713 s, 11 minutes 53
+seconds, on an otherwise idle machine, on one check alone. The floorplan check
+of the counter's placement stopped at its utilization::
+
+    FAIL  utilization 58.1% (cells, taps and macros over the core), target 54.0% within 3.0 points
+    check_floorplan acl_counter: 1 failed
+
+This is the miss that ``signoff/pending`` lists. Since ``.ci/run`` now calls
+make with ``-k``, every other check ran and passed: the source checks of the
+three levels (lock not applicable outside the specification's folder), the
+equivalence of the three levels' netlists with their RTL, early sign-off of
+every level, and the match partition's floorplan check.
+
 Release 1.3, after the release run: ``HOME= bash .ci/run`` in a fresh clone
 of ``3b555a1`` with an empty ``build/`` passed (exit 0) in 691 s, 11 minutes
 31 seconds, on an otherwise idle machine. The checks are those of the run on
