@@ -91,7 +91,9 @@ ci: check synth signoff-early equivalence $(CI_FLOW_TARGETS)
 # whole sign-off, partitions first so that the top's levels check finds their runs, then the
 # project's own checks; the bump sources in signoff/ must be those of the routed top, and
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures; the whole
-# passes only if every run and every check passes
+# passes only if every run and every check passes, and under the release bars an item listed in
+# signoff/pending fails the project's own checks too
+signoff: export OPEN_FAILS = $(if $(findstring --release,$(SIGNOFF_ARGS)),1)
 signoff: $(SIGNOFF_INPUTS) build/manas_acl/power_sources.toml
 	status=0; \
 	grep -v '^#' signoff/manas_acl.bumps.toml | cmp -s - build/manas_acl/power_sources.toml \

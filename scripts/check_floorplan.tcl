@@ -17,14 +17,41 @@ set chain_limit 250
 set top_layer M6
 set upright_orients {R0 MX MY R180}
 
+# A miss whose key LEVEL-floorplan-ITEM stands in signoff/pending is printed as open and does not
+# fail the check, as the sign-off command treats its own listed items. A listed item that passes
+# fails, and so does every open item when OPEN_FAILS is set, as for a release.
+set pending_file $repo_dir/signoff/pending
+if {![file readable $pending_file]} {
+  puts "FAIL  no list of open items at $pending_file"
+  exit 1
+}
+set listed {}
+set stream [open $pending_file]
+foreach line [split [read $stream] "\n"] {
+  set key [lindex [split [string trim $line]] 0]
+  if {[string match "$level-floorplan-*" $key]} {
+    dict set listed $key 0
+  }
+}
+close $stream
+set open_fails [expr {[info exists ::env(OPEN_FAILS)] && $::env(OPEN_FAILS) ne "" && $::env(OPEN_FAILS) ne "0"}]
+
 set failures 0
-proc verdict {ok what} {
-  global failures
+set open_items 0
+proc verdict {ok what {item ""}} {
+  global failures open_items listed level open_fails
+  set key $level-floorplan-$item
   if {$ok} {
     puts "pass  $what"
+  } elseif {$item ne "" && [dict exists $listed $key] && !$open_fails} {
+    puts "open  $what (listed in signoff/pending as $key)"
+    incr open_items
   } else {
     puts "FAIL  $what"
     incr failures
+  }
+  if {$item ne "" && [dict exists $listed $key]} {
+    dict set listed $key [expr {$ok ? 1 : 2}]
   }
 }
 
@@ -70,7 +97,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $area / $core_area}]
 verdict [expr {abs($utilization - [dict get $target utilization]) <= $utilization_tolerance}] \
   [format "utilization %.1f%% (cells, taps and macros over the core), target %.1f%% within %.1f points" \
-    $utilization [dict get $target utilization] $utilization_tolerance]
+    $utilization [dict get $target utilization] $utilization_tolerance] utilization
 set aspect [expr {$die_height / $die_width}]
 verdict [expr {abs($aspect - [dict get $target aspect]) <= $aspect_tolerance * [dict get $target aspect]}] \
   [format "outline %.3f x %.3f um, aspect %.3f, target %.2f" $die_width $die_height $aspect [dict get $target aspect]]
@@ -306,9 +333,22 @@ set longest [tcl::mathfunc::max 0 {*}$lengths]
 verdict [expr {$longest <= $chain_flow_limit && $longest <= $chain_limit}] \
   "scan: longest chain $longest flops, flow target $chain_flow_limit, limit $chain_limit"
 
+# a row must name an item of this check that fails
+dict for {key state} $listed {
+  if {$state == 0} {
+    verdict 0 "pending: $key names no item of this check"
+  } elseif {$state == 1} {
+    verdict 0 "pending: $key is listed, but its item passes, so the row must go"
+  }
+}
+
 if {$failures > 0} {
-  puts "check_floorplan $level: $failures failed"
+  puts "check_floorplan $level: $failures failed, $open_items open"
   exit 1
+}
+if {$open_items > 0} {
+  puts "check_floorplan $level: passed but for $open_items open item(s) in signoff/pending"
+  exit 0
 }
 puts "check_floorplan $level: all passed"
 exit 0

@@ -13,7 +13,7 @@ include tools/checks.mk
 
 # every check runs, and the target fails if any of them failed
 check-own:
-	@status=0; for check in check-scan check-four-state check-slvt check-flat; do \
+	@status=0; for check in check-scan check-four-state check-slvt check-flat flow-check-floorplan; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { status=1; echo "$$check: FAIL"; }; \
 	done; exit $$status
 
