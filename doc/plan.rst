@@ -744,7 +744,9 @@ logic came out at about 9,000 um\ :sup:`2` instead of 6,000. The top follows
 from the partitions and the channels. The 54-entry queues add 1,120 flops and
 about 530 um\ :sup:`2` of placed cells to the counter in its fixed outline, so it
 places at 58.1%, outside the 3 points that the floorplan check allows around
-the 54% target. That miss is open.
+the 54% target. Its scan flops alone take 5,544 um\ :sup:`2`, and the queue
+storage 3,878 um\ :sup:`2` of that. The target needs about 270 um\ :sup:`2`
+less, which no queue that holds 52 entries gives, so the miss is open.
 
 
 Power

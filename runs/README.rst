@@ -554,6 +554,33 @@ extraction.
      - 9
      - 0
      - 163,717
+   * - ``counter-utilization`` A, high effort
+     - counter
+     - placement, from ``62d6b04``
+     - +9.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - 13,744
+   * - ``counter-utilization`` B, grouped ties, 25 um taps
+     - counter
+     - placement, from ``62d6b04``
+     - +9.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 13,727
+   * - ``counter-utilization`` C, area goal, 25 um taps
+     - counter
+     - placement, from ``62d6b04``
+     - +8.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - 13,725
 
 The top's area includes its partitions' outlines. Flat timing across the
 hierarchy is recorded in ``manas_acl-eco``, ``closure`` and, for the release
