@@ -1,6 +1,20 @@
 Continuous integration from a clean clone
 =========================================
 
+Release 1.4, with the floorplan check reading ``signoff/pending``: ``bash
+.ci/run`` with an empty ``HOME`` in a fresh clone of ``f36ff5a`` beside the
+specification's lock, with an empty ``build/``, passed (exit 0) in 949 s, 15
+minutes 49 seconds, on an otherwise idle machine. The lock check was applied
+and passed at every level. The counter's floorplan check printed its listed
+item as open and passed::
+
+    open  utilization 58.1% (cells, taps and macros over the core), target 54.0% within 3.0 points (listed in signoff/pending as acl_counter-floorplan-utilization)
+    check_floorplan acl_counter: passed but for 1 open item(s) in signoff/pending
+
+Every other check passed as in the run below. The bench took 270 to 413 s
+and the mutants 747 to 868 s per level, and the run was about four minutes
+longer than the one below, for a cause that was not looked into.
+
 Release 1.4, after the release run: ``HOME= bash .ci/run`` in a fresh clone
 of ``68be5dd`` with an empty ``build/`` failed (exit 2) in 713 s, 11 minutes 53
 seconds, on an otherwise idle machine, on one check alone. The floorplan check

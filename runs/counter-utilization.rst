@@ -136,6 +136,11 @@ make):
      - ``FAIL  pending: acl_counter-floorplan-aspect names no item of this
        check``, beside the open utilization
 
+``make check-own`` with the scripts of ``6fa83e6``, on the layouts of release 1.4
+built from that checkout, passed in 23 minutes 47 seconds, with the same open item and every other check passing.
+Continuous integration from a clean clone of ``f36ff5a`` passed in 15 minutes 49
+seconds (``runs/ci-clean-clone.rst``).
+
 What is open
 ------------
 
